@@ -38,7 +38,8 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 # Booth recoding halves the six 17x17 products of setup, since the kit has no full-adder cell.
 export SYNTH_ARGS = -booth
-export ABC_CLOCK_PERIOD_IN_PS = 7250
+# ABC times gates alone, so its target leaves 2.25 ns of the period for wires, uncertainty and derates.
+export ABC_CLOCK_PERIOD_IN_PS = 5000
 
 # floorplan
 # The die is 1.6:1 with the core 20 um inside it. Its height is the one number to change when the outline is fixed.
@@ -55,12 +56,15 @@ export SCAN_SWAP_TCL ?= $(wildcard $(FLOW_DIR)/scan_swap.tcl)
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export LB_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export LB_FLOW_DIR = $(FLOW_DIR)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # placement
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 export SCAN_STITCH_TCL ?= $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/setup_checks.tcl
 
 # clock tree
@@ -76,6 +80,10 @@ export TNS_END_PERCENT = 20
 # routing
 # Repair during global routing is skipped while the clock is missed by far, since it ends in DRT-9419.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+# The last repair runs on the routed database against extracted parasitics, before the filler cells.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

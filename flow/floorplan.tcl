@@ -89,9 +89,15 @@ set spine_right [expr {$core_right - $block_width}]
 set northwest_strip [expr {$core_bottom + $column_height}]
 set southeast_strip [expr {$core_top - $column_height}]
 set margin 10.0
+
+# The memory port's output registers load on mem_ready in the cycle it arrives, so its pins are kept
+# to 360 um at the middle of the south edge with mem_ready and mem_valid at their centre, to keep the
+# ready tree short.
+set spine_middle [expr {($spine_left + $spine_right) / 2}]
+set memory_span 360.0
 set interfaces [list \
     left $northwest_strip $core_top {vtx_*} \
-    bottom $spine_left $spine_right {mem_*} \
+    bottom [expr {$spine_middle - $memory_span / 2}] [expr {$spine_middle + $memory_span / 2}] {mem_*} \
     right $core_bottom $southeast_strip {rnd_*} \
     top $spine_left $spine_right {ahb_* irq scan_* clk rst_n hclk hresetn}]
 foreach {edge low high patterns} $interfaces {
@@ -105,9 +111,16 @@ foreach {edge low high patterns} $interfaces {
 
     set buses {}
     foreach name $names {
-        if {[regexp {^(\w+)\[\d+\]$} $name -> bus]} {
+        if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
             dict lappend buses $bus $name
         }
+    }
+    if {$patterns eq {mem_*}} {
+        set middle [lsearch -all -inline -regexp [dict get $buses mem_data] {\[([0-9]|[1-5][0-9]|6[0-3])\]$}]
+        set upper [lsearch -all -inline -not -regexp [dict get $buses mem_data] {\[([0-9]|[1-5][0-9]|6[0-3])\]$}]
+        set order [concat [dict get $buses mem_addr] $middle {mem_valid mem_ready mem_last} $upper [dict get $buses mem_strb]]
+        set_io_pin_constraint -group -order -pin_names $order
+        continue
     }
     dict for {bus bits} $buses {
         set_io_pin_constraint -group -order -pin_names $bits

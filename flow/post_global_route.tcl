@@ -1,0 +1,12 @@
+# congestion picture while the global router's usage is still in memory
+if {[ord::openroad_gui_compiled]} {
+    gui::show "source $::env(LB_FLOW_DIR)/congestion_picture.tcl" false
+} else {
+    utl::warn FLW 930 "openroad has no GUI, so no congestion picture is saved at global route"
+}
+
+# timing as global routing leaves it, the point at which runs are judged
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 1

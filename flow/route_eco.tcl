@@ -1,0 +1,83 @@
+# Repair on the routed database against extracted parasitics, then an incremental route of the
+# nets it touched. It runs ahead of the filler cells and leaves the repaired database as
+# 5_2_route_eco.odb.
+set ::eco_block [ord::get_db_block]
+
+# extracted parasitics at sign-off's corners
+set ::clock_tree_built 1
+read_sdc $::env(LB_SDC_FILE)
+proc eco_parasitics {stage} {
+    set spef $::env(RESULTS_DIR)/5_2_${stage}.spef
+    if {![info exists ::eco_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::eco_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $spef
+    set source [open $spef]
+    set text [read $source]
+    close $source
+    # the kit's rules are nominal, and sign-off scales capacitance by 1.12 at slow and 0.88 at fast
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled $::env(RESULTS_DIR)/5_2_${stage}_$corner.spef
+        set target [open $scaled w]
+        puts -nonewline $target [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $target
+        read_spef -corner $corner $scaled
+    }
+    puts "routed timing, $stage:"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+eco_parasitics route
+
+# what each instance is before the repair
+foreach inst [$::eco_block getInsts] {
+    set ::eco_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# nets at new, moved or resized instances are routed again
+set touched {}
+foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[info exists ::eco_before($name)] && $::eco_before($name) eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 940 "routed ECO: [dict size $touched] nets routed again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+eco_parasitics eco
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
