@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 SIGNOFF_CONFIG = signoff/lobster_bin.toml
 THREADS ?= 8
 
@@ -27,12 +29,28 @@ xcheck:
 
 ci: function xcheck early
 
-# full rebuild to GDS, then the sign-off command and the own scripts
+# own checks of the final database: floorplan and scan targets, port registers, clock tree,
+# scan flush through every chain and the four-state reset check; each prints its verdict
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+OWN_REPORTS = build/own
+.PHONY: own-checks
+own-checks: flow-finish
+	mkdir -p $(OWN_REPORTS)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_ODB=$(FINAL_ODB) | tee $(OWN_REPORTS)/floorplan.txt
+	LB_ODB=$(FINAL_ODB) openroad -no_splash -exit -threads 1 scripts/port_registers.tcl | tee $(OWN_REPORTS)/port_registers.txt
+	ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FLOW_RESULTS)/6_final.spef tclsh scripts/clock_report.tcl | tee $(OWN_REPORTS)/clock_report.txt
+	tclsh scripts/scan_flush.tcl $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.tsv | tee $(OWN_REPORTS)/scan_flush.txt
+	tclsh scripts/reset_xcheck.tcl | tee $(OWN_REPORTS)/reset_xcheck.txt
+
+# full rebuild to GDS, then the sign-off command and the own checks
+# The own checks run whatever the sign-off verdict, and the target fails if either fails.
 signoff: flow-finish
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 record: flow-finish
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full --record || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(FLOW_WORK) build/signoff

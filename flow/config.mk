@@ -64,7 +64,7 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 export SCAN_STITCH_TCL ?= $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_placement.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/register_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/setup_checks.tcl
 
 # clock tree

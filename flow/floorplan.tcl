@@ -95,8 +95,12 @@ set margin 10.0
 # ready tree short.
 set spine_middle [expr {($spine_left + $spine_right) / 2}]
 set memory_span 360.0
+
+# The vertex pins keep to the top 200 um of the west edge, so that their registers also stand within
+# reach of the north edge, where the ECO revision puts the pins.
+set vertex_span 200.0
 set interfaces [list \
-    left $northwest_strip $core_top {vtx_*} \
+    left [expr {max($northwest_strip, $core_top - $vertex_span)}] $core_top {vtx_*} \
     bottom [expr {$spine_middle - $memory_span / 2}] [expr {$spine_middle + $memory_span / 2}] {mem_*} \
     right $core_bottom $southeast_strip {rnd_*} \
     top $spine_left $spine_right {ahb_* irq scan_* clk rst_n hclk hresetn}]
