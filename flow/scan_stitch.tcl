@@ -202,6 +202,7 @@ foreach port [lsort -unique $chain_clocks] {
 
 # stitch
 set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set scan_mode_port [$block findBTerm scan_mode]
 if {$scan_mode_port eq "NULL" || [$scan_mode_port getNet] eq "NULL"} {
     error "scan_stitch: the design has no scan_mode port, or it is unconnected"
@@ -257,12 +258,19 @@ foreach index [lsort -integer [dict keys $chains]] {
         }
         odb::dbInst_destroy $driver
     }
+    # A buffer drives the port, as at every other output.
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
     $gate setLocation {*}[[lindex $chain end] getLocation]
     $gate setPlacementStatus PLACED
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_mode_net
-    [$gate findITerm X] connect $port_net
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $gated_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    $buffer setLocation {*}[[lindex $chain end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm X] connect $port_net
 
     set end [[lindex $chain end] getName]
     if {[dict exists $no_end $end]} {
