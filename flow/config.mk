@@ -38,8 +38,7 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 # Booth recoding halves the six 17x17 products of setup, since the kit has no full-adder cell.
 export SYNTH_ARGS = -booth
-# ABC times gates alone, so its target leaves 2.25 ns of the period for wires, uncertainty and derates.
-export ABC_CLOCK_PERIOD_IN_PS = 5000
+export ABC_CLOCK_PERIOD_IN_PS = 7250
 
 # floorplan
 # The die is 1.6:1 with the core 20 um inside it. Its height is the one number to change when the outline is fixed.
