@@ -48,8 +48,28 @@ proc free_x_near {spans x width low high} {
 }
 
 # rows from_y to to_y (either order) are searched for the spot nearest the target
+# repair may size a fixed register up in place, so each one holds the width of the widest
+# drive strength of its cell
+proc reserved_width {master} {
+    set name [$master getName]
+    if {![info exists ::reserved_widths($name)]} {
+        set width [$master getWidth]
+        if {[regexp {^(.*)_\d+$} $name -> base]} {
+            foreach lib [[ord::get_db] getLibs] {
+                foreach other [$lib getMasters] {
+                    if {[regexp "^${base}_\\d+\$" [$other getName]]} {
+                        set width [expr {max($width, [$other getWidth])}]
+                    }
+                }
+            }
+        }
+        set ::reserved_widths($name) $width
+    }
+    return $::reserved_widths($name)
+}
+
 proc fix_near {flop target_x target_y from_y to_y} {
-    set width [[$flop getMaster] getWidth]
+    set width [reserved_width [$flop getMaster]]
     set low_y [expr {min($from_y, $to_y)}]
     set high_y [expr {max($from_y, $to_y)}]
     set best {}

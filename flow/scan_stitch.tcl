@@ -271,6 +271,7 @@ foreach index [lsort -integer [dict keys $chains]] {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $gated_net
     [$buffer findITerm X] connect $port_net
+    $buffer setDoNotTouch 1
 
     set end [[lindex $chain end] getName]
     if {[dict exists $no_end $end]} {
