@@ -271,6 +271,11 @@ foreach index [lsort -integer [dict keys $chains]] {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $gated_net
     [$buffer findITerm X] connect $port_net
+    # kept from buffer removal in timing-driven placement; global_connect passes over a cell that
+    # is not to be touched, so its supply pins are joined here
+    foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
     $buffer setDoNotTouch 1
 
     set end [[lindex $chain end] getName]
