@@ -59,7 +59,10 @@ export LB_FLOW_DIR = $(FLOW_DIR)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # placement
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement: on the same RTL the clock tree database reached -0.13 ns (run
+# P13) against -1.44 ns without it (run P10). Its buffer removal leaves the scan_out buffers alone,
+# since the stitch marks them not to be touched.
+export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export SCAN_STITCH_TCL ?= $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
@@ -73,11 +76,13 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
-# Setup repair after the tree works on the worst fifth of the failing endpoints, to bound its run time while the RTL still misses the period.
-export TNS_END_PERCENT = 20
+# Setup repair after the tree works on every failing endpoint: in run P13, 565 endpoints failed
+# before it.
+export TNS_END_PERCENT = 100
 
 # routing
-# Repair during global routing is skipped while the clock is missed by far, since it ends in DRT-9419.
+# Repair during global routing is skipped: it ended in DRT-9419 while the clock was missed by far,
+# and the repair on the routed database against extracted parasitics (route_eco.tcl) replaces it.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LB_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+source $::env(LB_FLOW_DIR)/buffer_chains.tcl
+lb_repair_timing -placement
 detailed_placement
 check_placement -verbose

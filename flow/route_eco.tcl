@@ -42,8 +42,8 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+source $::env(LB_FLOW_DIR)/buffer_chains.tcl
+lb_repair_timing {}
 detailed_placement
 check_placement -verbose
 
