@@ -85,6 +85,7 @@ export TNS_END_PERCENT = 100
 # and the repair on the routed database against extracted parasitics (route_eco.tcl) replaces it.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # The last repair runs on the routed database against extracted parasitics, before the filler cells.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl

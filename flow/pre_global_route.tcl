@@ -1,0 +1,15 @@
+# The clock tree builder of this OpenROAD gives the upper half of every tree a non-default rule
+# (359 nets in the release run R1). When global routing overflows, this router drops the rule of one
+# such net at a time and starts its 30 overflow rounds again after each, so a few overflowing edges
+# in the macro channels turned global routing of P13 and R1 into hours of restarts. The rules are
+# dropped here, before global routing, so the clock nets route at the default width and spacing,
+# as the rest of the design does.
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+utl::info FLW 940 "non-default routing rules dropped from $cleared clock nets"
