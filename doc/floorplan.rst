@@ -22,8 +22,9 @@ tree, hold repair, ties and repair, the die height H follows from
 
    (1.6 H - 40)(H - 40) = (A + 1.503\,\mathrm{mm^2}) / 0.53
 
-The planned A of 0.80 mm\ :sup:`2` gives H of about 1,680 um. The outline is fixed at RTL freeze from
-the measured cell area, and until then the height is 1,675 um.
+The planned A of 0.80 mm\ :sup:`2` gave H of about 1,680 um. The cells came out at about twice the
+planned area (see the README), so the height was raised to 1,950 um for the full passes; the outline
+is fixed at RTL freeze from the cell area of the final routed database.
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +32,15 @@ the measured cell area, and until then the height is 1,675 um.
    * - Item
      - Value
    * - Die
-     - 2,680.00 x 1,675.00 um (1.600:1)
+     - 3,120.00 x 1,950.00 um (1.600:1)
    * - Core
-     - (20.16, 22.68) to (2,659.68, 1,651.86) um, 2,639.52 x 1,629.18 um, 4.300 mm\ :sup:`2`
+     - (20.16, 22.68) to (3,099.84, 1,927.80) um, 3,079.68 x 1,905.12 um, 5.867 mm\ :sup:`2`
    * - Rows
-     - 431 rows of CoreSite
+     - 504 rows of CoreSite
    * - Macro area
      - 12 x 784.48 x 118.78 um plus 4 x 702.83 x 136.97 um, 1.503 mm\ :sup:`2`
    * - Cell area at 53%
-     - 0.776 mm\ :sup:`2` in this core
+     - 1.607 mm\ :sup:`2` in this core
 
 Macros
 ------
@@ -86,15 +87,15 @@ spine side.
      - Size
      - Contents
    * - Spine
-     - 2,639.52 - 2 x 784.48 = 1,070.56 um wide
+     - 3,079.68 - 2 x 784.48 = 1,510.72 um wide
      - parser, setup and walker in the upper part, registers and crossings under the north edge,
        list controller and allocator below, memory port registers on the south edge
    * - Northwest strip
-     - 784.48 x 157.56 um above the west column
-     - vertex input registers
+     - 784.48 x 433.50 um above the west column
+     - vertex input registers against the west edge
    * - Southeast strip
-     - 784.48 x 157.56 um below the east column
-     - renderer handoff registers
+     - 784.48 x 433.50 um below the east column
+     - renderer handoff registers against the east edge
    * - Channel
      - 784.48 x 110 um, eight in all
      - capture flip-flops beside the SRAM pins, lane wires to the spine
@@ -119,7 +120,8 @@ Pins
 
 Pins are constrained by interface and edge in ``flow/floorplan.tcl`` and placed after the first
 global placement, so they sit where their registers are. Every bus is one group in bit order, bit 0
-at the lower coordinate. Pins keep 10 um from the macro column corners.
+at the lower coordinate. Pins keep 10 um from the ends of their span. The spans below were read from
+the placed database of the release run R1.
 
 .. list-table::
    :header-rows: 1
@@ -130,28 +132,49 @@ at the lower coordinate. Pins keep 10 um from the macro column corners.
      - Pins
      - Layer
    * - Vertex input (``vtx_*``)
-     - west, northwest strip
-     - y 1,504.30 to 1,641.86
+     - west, top 200 um of the northwest strip
+     - y 1,738.38 to 1,809.78
      - 70
      - Metal3
    * - Memory write (``mem_*``)
-     - south, spine
-     - x 814.64 to 1,865.20
+     - south, 360 um at the middle of the spine
+     - x 1,390.56 to 1,557.60
      - 175
      - Metal2
    * - Renderer handoff (``rnd_*``)
      - east, southeast strip
-     - y 32.68 to 170.24
+     - y 312.90 to 444.78
      - 43
      - Metal3
    * - AHB-Lite, ``irq``, scan, clocks and resets
      - north, spine
-     - x 814.64 to 1,865.20
+     - x 815.52 to 2,304.48
      - 109
      - Metal2
 
-The ECO revision moves the vertex pins to the north edge above the northwest strip (x 20.16 to
-804.64), which the check accepts with ``LB_VTX_EDGE=north``.
+The memory pins run address, data bits 0 to 63, ``mem_valid``, ``mem_ready``, ``mem_last``, data bits
+64 to 127 and the strobes, so that the ready input sits at the middle of the output registers that
+it loads. The vertex pins keep to the top 200 um of the west edge, so that their registers also
+stand within reach of the north edge, where the ECO revision moves the pins (above the northwest
+strip, x 20.16 to 804.64); the check accepts that edge with ``LB_VTX_EDGE=north``.
+
+Fixed registers
+---------------
+
+Before global placement ``flow/register_placement.tcl`` fixes two sets of flip-flops in place:
+
+* each SRAM read-data capture flip-flop in the rows within 20 um in front of its ``A_DOUT`` or
+  ``B_DOUT`` pin, nearest the pin's x (892 in all), since the read path leaves 1.36 ns for wire and
+  setup at the slow corner and the output pins carry at most 64 fF;
+* every register that a ``mem_``, ``rnd_`` or ``vtx_`` port reaches through at most four cells (365 in
+  all): memory registers in the 60 um above the south core edge at their pin's x, handoff
+  registers against the east core edge and vertex registers against the west core edge, each
+  within 60 um of its pin's y.
+
+Each fixed register holds the width of the widest drive strength of its cell, so that repair may size
+it up in place. ``scripts/port_registers.tcl`` measures the distance of every port register from its
+pin on the final database against the limits of 200 um (memory), 250 um (handoff) and 300 um
+(vertex, and for the vertex registers also from the north core edge).
 
 Power grid
 ----------
@@ -212,14 +235,33 @@ Flow settings
      - 0.48 um in x, 0.42 um in y on Metal1 to Metal5
      - the cells' grid, which the platform's tracks miss
    * - Global-route reserve
-     - Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15
-     - pin access crowds Metal2 and Metal3
+     - Metal2 0.40, Metal3 0.15, Metal4 and Metal5 0.10
+     - the spine holds most of the logic at about 70% local density; 0.25 on Metal3 left 25
+       horizontal edges over by one or two tracks in the macro channels after timing-driven
+       placement (P13)
    * - Placement density
      - 0.60
      - leaves room among the logic for the 15 to 20% of area that the tree and repair add
    * - Timing-driven placement
-     - off
-     - it starts by removing every buffer, including those that scan stitching may insert
+     - on
+     - the clock tree database of P13 reached -0.13 ns against -1.44 ns without it (P10); it starts by
+       removing buffers, so the stitch marks its ``scan_out`` buffers not to be touched and joins their
+       supply pins itself
+   * - Wire parasitics per corner
+     - ``flow/parasitics.tcl``: the platform's layer resistance and capacitance, capacitance x1.12 at
+       the slow corner and x0.88 at the fast corner
+     - the estimates then scale as the sign-off extraction does
+   * - Repair after the tree
+     - ``flow/post_cts.tcl`` with ``flow/buffer_chains.tcl``: constraints read again, setup repair,
+       rebuffer chains of three or more removed and setup repaired again without new buffers, hold
+       repair at a 0.05 ns margin, a last setup pass of sizing and pin swaps
+     - on the tree database of P10, chains of up to 26 rebuffer cells held -1.44 ns; without them
+       and repaired again it was -0.45 ns
+   * - Repair on the routed database
+     - ``flow/route_eco.tcl`` before the filler cells: extraction with the kit's rules scaled per corner,
+       the same repair, incremental global route and detailed route of the touched nets, antenna
+       repair
+     - the last violations are repaired against extracted parasitics, as a scripted stage
 
 The flow stops at the end of global placement when a constraint names nothing, an endpoint is
 unconstrained, an input other than ``rst_n`` lacks an input delay, a macro is loose, outside the core,

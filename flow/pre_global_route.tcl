@@ -5,6 +5,11 @@
 # dropped here, before global routing, so the clock nets route at the default width and spacing,
 # as the rest of the design does.
 set block [ord::get_db_block]
+
+# The layer reserves of flow/routing.tcl are stored in the database at the floorplan, so they are
+# set again here: a change to them then takes effect from global routing on.
+source $::env(FASTROUTE_TCL)
+
 set cleared 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {

@@ -152,4 +152,47 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 99,611
      - 58.6%
      - P9 routed: second full pass on the latest RTL
-
+   * - P10
+     - 20f685c
+     - clock tree (flow of a815889 without fixed registers)
+     - -1.44 after the tree's repair
+     - -508
+     - +0.05 margin met (2,145 hold buffers)
+     - not routed
+     - not routed
+     - see record
+     - 58% after the tree
+     - P10 to P13: fixed port registers, timing-driven placement and repair without buffer chains
+   * - P11
+     - 20f685c
+     - failed at detailed placement: 33 overlaps of fixed registers
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - see record
+     - not measured
+     - P10 to P13
+   * - P12
+     - 20f685c
+     - failed at detailed placement, as P11, with timing-driven placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - see record
+     - not measured
+     - P10 to P13
+   * - P13
+     - 20f685c
+     - clock tree; global routing stopped in overflow rounds
+     - -0.63 placed before repair; -0.13 after the tree's repair
+     - -58.5 placed; -0.2 after the tree
+     - +0.05 margin met (2,289 hold buffers)
+     - 25 edges after 30 rounds
+     - not routed
+     - see record
+     - 54% placed, 58% after the tree
+     - P10 to P13
