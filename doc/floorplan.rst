@@ -235,10 +235,15 @@ Flow settings
      - 0.48 um in x, 0.42 um in y on Metal1 to Metal5
      - the cells' grid, which the platform's tracks miss
    * - Global-route reserve
-     - Metal2 0.40, Metal3 0.15, Metal4 and Metal5 0.10
-     - the spine holds most of the logic at about 70% local density; 0.25 on Metal3 left 25
-       horizontal edges over by one or two tracks in the macro channels after timing-driven
-       placement (P13)
+     - Metal2 0.40, Metal3 0.15, Metal4 and Metal5 0.05, set at the floorplan and again before
+       global routing (``flow/pre_global_route.tcl``)
+     - the spine holds most of the logic at about 70% local density; 0.25 on Metal3 and 0.10 above
+       left 25 to 47 horizontal edges over in the macro channels after timing-driven placement
+       (P13, R1)
+   * - Clock-net routing rules
+     - dropped before global routing
+     - the router restarts its overflow rounds once per clock net whose rule it drops, which took
+       hours in P13
    * - Placement density
      - 0.60
      - leaves room among the logic for the 15 to 20% of area that the tree and repair add

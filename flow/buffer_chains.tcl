@@ -79,7 +79,7 @@ proc lb_buffer_chain_cells {{shortest 3}} {
 proc lb_repair_timing {parasitics} {
     repair_timing_helper -setup
     set names [lb_buffer_chain_cells]
-    utl::info FLW 930 "[llength $names] rebuffer cells in chains of three or more removed"
+    utl::info FLW 932 "[llength $names] rebuffer cells in chains of three or more removed"
     if {[llength $names]} {
         remove_buffers {*}$names
         # on the routed database the extracted parasitics stay, and the resizer estimates the

@@ -1,6 +1,9 @@
 # congestion picture while the global router's usage is still in memory
 if {[ord::openroad_gui_compiled]} {
-    gui::show "source $::env(LB_FLOW_DIR)/congestion_picture.tcl" false
+    # the picture is a record, not a check, so a failure to draw it is reported and the run goes on
+    if {[catch {gui::show "source $::env(LB_FLOW_DIR)/congestion_picture.tcl" false} message]} {
+        utl::warn FLW 931 "no congestion picture saved at global route: $message"
+    }
 } else {
     utl::warn FLW 930 "openroad has no GUI, so no congestion picture is saved at global route"
 }
