@@ -4,25 +4,25 @@ LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU
 
 ![Routed design: macros in two columns, cells in the spine](doc/images/routed_cells.png)
 
-**Status: not signed off.** The RTL is complete, meets the throughput and latency goals and passes its testbench, coverage, mutants and gate-level simulation. The first full pass to GDS (run P5) routed with no router violations and passed DRC, LVS, equivalence, crossings, antenna, grid, power and IR drop, but timing is not closed: setup misses by 5.31 ns at the slow corner on that pass's RTL, and by 3.64 ns on the latest RTL routed (P9, timing checks only). The RTL is not frozen, so the outline is not yet locked. The open items stand in `signoff/pending` with their figures; records are in `runs/`.
+**Status: not signed off.** The RTL is complete, meets the throughput and latency goals and passes its testbench, coverage and mutants. The first full pass to GDS (run P5) routed with no router violations and passed DRC, LVS, equivalence, crossings, antenna, grid, power and IR drop, with setup missed by 5.31 ns; P9 routed the latest RTL at -3.64 ns. With the port registers fixed at their pins, timing-driven placement and a repair that removes rebuffer chains (runs P10 to P13), the release run R1 on the same RTL met setup after the clock tree (-0.007 ns on one endpoint, TNS 0.0 ns) and routed globally with no overflow. R1 is the first whole-run `make record` from a clean clone; its routed figures and sign-off verdict are in `runs/r1_release.rst` once it has finished. The RTL is not frozen, so the outline is not yet locked. The open items stand in `signoff/pending` with their figures; records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 7.25 ns | slack >= 0 | -3.64 ns at sign-off (-5.31 in P5) | P9 routed |
-| | | -1.36 ns after the tree's repair (TNS -473 ns) | P9 |
-| Placed timing | slack >= -0.36 ns (5% of the period) | not met: -1.36 ns after the tree's repair is the best run | P9 |
-| Hold, fast and slow corners | slack >= 0 | -0.16 ns fast, -0.26 ns slow, at the SRAM data inputs | P9 routed |
-| Recovery of the core reset | slack >= 0 | met (-2.19 ns in P5 before the reset was distributed per unit) | P9 routed |
-| `mem_ready` to the output stage | inside 2.33 ns | -1.55 ns slack at the slow corner | P5 |
+| Setup at the slow corner, 7.25 ns | slack >= 0 | -0.007 ns after the tree's repair, one endpoint (TNS 0.0 ns); routed: see `runs/r1_release.rst` | R1 tree database |
+| | | -3.64 ns at sign-off on the routed P9 | P9 routed |
+| Placed timing | slack >= -0.36 ns (5% of the period) | -0.634 ns placed before any timing repair (TNS -58.5 ns, all from the vertex input registers at the west edge); -0.134 ns after the tree's repair | P13 |
+| Hold, fast and slow corners | slack >= 0 | repaired to the 0.05 ns margin after the tree (2,289 hold buffers); at sign-off -0.16 ns fast, -0.26 ns slow in P9 | R1 tree, P9 routed |
+| Recovery of the core reset | slack >= 0 | met | P9 routed |
+| `mem_ready` to the output stage | inside 2.33 ns | -0.13 ns before the last repair, met after it | P13, R1 tree database |
 | Throughput within strips | at most 3.0 cycles per triangle | 3.000 | bench `test=workload` |
 | Completing vertex to block buffer | at most 12 cycles | 6 (off-screen vertex 1) | bench, all runs |
 | Cells | about 32,000 | 64,960 mapped at commit 20f685c, 1,844 buffers aside; 88,822 placed cells after routing in P5 | `scripts/unit_cells.sh`, P5 |
-| SRAM macros | 16 | 16 | P5 |
-| Utilization (cells and macros over the core) | 53% | 55.1% routed in P5, 58.6% routed in P9 | P5, P9 routed |
-| Outline | 1.6:1, long side east-west | 3,120 x 1,950 um die, core inset 20 um | P5 |
+| SRAM macros | 16 | 16 | P5, R1 |
+| Utilization (cells and macros over the core) | 53% | 54% placed, 58% after the tree, 59% at global route (3,434,974 um2 over 5.867 mm2) | R1 |
+| Outline | 1.6:1, long side east-west | 3,120 x 1,950 um die, core inset 20 um | R1 |
 | Static IR drop | 3% per rail | 0.29% VDD, 0.30% VSS at 117 mW (typical, workload) | P5 sign-off |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | P5 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | passed | P5 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | passed | `make function`, this RTL |
 | DRC, LVS | clean | DRC clean (kit deck, main and extra rules), LVS clean | P5 sign-off |
 
 The design is flat, so the flat timing across levels that the requirements ask of a hierarchy has nothing to judge.
