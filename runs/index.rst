@@ -196,3 +196,26 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - see record
      - 54% placed, 58% after the tree
      - P10 to P13
+   * - R1
+     - 20f685c
+     - release run: routed with no violations; repair on the routed database still in global routing
+       at the session's end
+     - -0.007 after the tree; -0.808 at global route; -1.025 routed (extracted)
+     - 0.0 after the tree; -11.9 at global route; -5.3 routed
+     - margin met after the tree; -0.572 at global route; -0.911 routed
+     - 0
+     - 0 (router)
+     - see record
+     - 58.5% at global route
+     - R1: release run
+   * - R1n
+     - 20f685c
+     - R1's routed database finished without the routed repair, then ``signoff`` in full
+     - -1.025 routed (extracted, before sign-off)
+     - -5.3
+     - -0.911
+     - 0
+     - 0 (router)
+     - see record
+     - 58.5% at global route
+     - R1: release run

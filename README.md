@@ -4,14 +4,14 @@ LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU
 
 ![Routed design: macros in two columns, cells in the spine](doc/images/routed_cells.png)
 
-**Status: not signed off.** The RTL is complete, meets the throughput and latency goals and passes its testbench, coverage and mutants. The first full pass to GDS (run P5) routed with no router violations and passed DRC, LVS, equivalence, crossings, antenna, grid, power and IR drop, with setup missed by 5.31 ns; P9 routed the latest RTL at -3.64 ns. With the port registers fixed at their pins, timing-driven placement and a repair that removes rebuffer chains (runs P10 to P13), the release run R1 on the same RTL met setup after the clock tree (-0.007 ns on one endpoint, TNS 0.0 ns) and routed globally with no overflow. R1 is the first whole-run `make record` from a clean clone; its routed figures and sign-off verdict are in `runs/r1_release.rst` once it has finished. The RTL is not frozen, so the outline is not yet locked. The open items stand in `signoff/pending` with their figures; records are in `runs/`.
+**Status: not signed off.** The RTL is complete, meets the throughput and latency goals and passes its testbench, coverage and mutants. The first full pass to GDS (run P5) routed with no router violations and passed DRC, LVS, equivalence, crossings, antenna, grid, power and IR drop, with setup missed by 5.31 ns; P9 routed the latest RTL at -3.64 ns. With the port registers fixed at their pins, timing-driven placement and a repair that removes rebuffer chains (runs P10 to P13), the release run R1 on the same RTL met setup after the clock tree (-0.007 ns on one endpoint, TNS 0.0 ns) and routed globally with no overflow. Detailed routing of R1 ended with no violations, at -1.025 ns setup and -0.911 ns hold against extracted parasitics before the routed repair; that repair's incremental global routing had not ended at the session's landing time, so the whole-run `make record` was finished on R1's routed database without it (R1n, `runs/r1_release.rst`). The RTL is not frozen, so the outline is not yet locked. The open items stand in `signoff/pending` with their figures; records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 7.25 ns | slack >= 0 | -0.007 ns after the tree's repair, one endpoint (TNS 0.0 ns); routed: see `runs/r1_release.rst` | R1 tree database |
+| Setup at the slow corner, 7.25 ns | slack >= 0 | -1.025 ns routed, extracted, before the routed repair (TNS -5.3 ns); -0.007 ns after the tree's repair (TNS 0.0 ns) | R1 |
 | | | -3.64 ns at sign-off on the routed P9 | P9 routed |
 | Placed timing | slack >= -0.36 ns (5% of the period) | -0.634 ns placed before any timing repair (TNS -58.5 ns, all from the vertex input registers at the west edge); -0.134 ns after the tree's repair | P13 |
-| Hold, fast and slow corners | slack >= 0 | repaired to the 0.05 ns margin after the tree (2,289 hold buffers); at sign-off -0.16 ns fast, -0.26 ns slow in P9 | R1 tree, P9 routed |
+| Hold, fast and slow corners | slack >= 0 | -0.911 ns routed, extracted, before the routed repair; repaired to the 0.05 ns margin after the tree (2,289 hold buffers) | R1 |
 | Recovery of the core reset | slack >= 0 | met | P9 routed |
 | `mem_ready` to the output stage | inside 2.33 ns | -0.13 ns before the last repair, met after it | P13, R1 tree database |
 | Throughput within strips | at most 3.0 cycles per triangle | 3.000 | bench `test=workload` |
@@ -65,4 +65,4 @@ The test command, run by CI, is `make ci`: the lock, design, bench, coverage and
 
 ## Open items
 
-What is open stands in `signoff/pending`, each row with its figure from the routed run P9: setup at the slow corner, hold at the SRAM data inputs, the block SRAMs' mask slew and output load, one shift-mode fanout, unbuffered `scan_out` ports, and clock-pin slew on the gated output-queue heads. Only the timing group was run on P9; P5 is the pass with every group run. The routed utilization of P9 (58.6%) is above the 53% target, so the outline must grow before it is fixed. The RTL is not frozen, and `make signoff` has not yet been run end to end from a clean checkout: the sign-off of P5 ran in four `--only` groups, so it has no whole-run verdict.
+What is open stands in `signoff/pending`, each row with its figure and the run that gave it. The rows from P9 (setup, hold at the SRAM data inputs, the block SRAMs' mask slew and output load, one shift-mode fanout, unbuffered `scan_out` ports, clock-pin slew on the gated output-queue heads) stand until the sign-off of R1 replaces them; the flow changes since P9 address the output load (capture registers fixed at the SRAM pins), the `scan_out` ports (a buffer after each gate) and the setup (timing-driven placement, repair without buffer chains, a repair on the routed database). Placed timing before any repair misses the trial-netlist target (-0.634 ns against -0.36 ns) on the paths from the vertex input registers, which stand at the west edge for both pin revisions. The utilization at global routing (58.5%) is above the 53% target, so the outline must grow before it is fixed. The RTL is not frozen.
