@@ -101,3 +101,45 @@ copied to a second clean clone of commit 77c80c8, and ``make record THREADS=6 FL
 PRE_FILLCELL_TCL=`` finished them there: filler cells, GDS, ``signoff run --record`` and the own
 checks, on the routed database before any routed repair (setup -1.025 ns, hold -0.911 ns by the
 figures above).
+
+Sign-off of R1n
+---------------
+
+``signoff run signoff/lobster_bin.toml -j 6 --out build/signoff/full --record`` on R1n's
+``6_final.odb`` and GDS, every group, both modes, slow, typical and fast corners. Results as the
+tool printed them (the pending rows in force were still those of P9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, bench, structure, placement, antenna, equiv, coverage, parasitics, corners,
+       grid, exceptions, constrained, sdc, macros, power, routing, ir, lvs, gatesim, rtl, mutants
+     - pass
+   * - crossings
+     - fail, 7 of 8: ``reset/rst_n``, each per-unit reset register ``unit_released[N]`` is reset by
+       ``rst_n`` directly and feeds its unit's flip-flops, which the reset scheme reads as a first
+       synchroniser stage with fanout
+   * - electrical
+     - fail, 4 of 20: the ``port_buffers`` pending row has nothing under it any more (the
+       ``scan_out`` buffers closed it); slew 2.42 ns on a block SRAM's ``A_DIN`` against 0.595 ns at
+       slow (510 pins); capacitance 422 fF against 300 fF (45 pins); fanout 13 against 8 on one
+       shift-mode net
+   * - slack
+     - open, 35 of 42: setup -1.025 ns at slow (110 of 33,410 endpoints, TNS -10.7 ns,
+       ``u_lane1.oq_after[4]`` to ``u_lane1.head_slots[95]``); hold -0.911 ns slow, -0.571 ns
+       typical, -0.384 ns fast (833 endpoints at slow, into the gated output-queue slot registers)
+   * - clocks
+     - open, 14 of 16: clock-pin slew 700 ps at typical against 150 ps on the gated slot registers
+       (475 of 15,765 pins)
+
+The setup figure is the same as the repair stage's own reading before its repair. The mutant
+survivors are those listed in the README's open items. ``signoff/pending`` now carries the R1n
+figures, drops the ``port_buffers`` row and adds the crossing row.
+
+The hold misses and the clock-pin slew come from one cause: the gated clocks of the output-queue
+slot registers reach their flip-flops with up to 700 ps of slew at typical, so the slot registers
+capture late and every short path into them (SRAM read data, scan data) misses hold. The tree
+builder does not hold the slew of nets behind the clock gates; this is the first thing to fix
+before the routed repair, which inserted 571 hold buffers against the same misses.
