@@ -12,7 +12,7 @@ LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU
 | | | -3.64 ns at sign-off on the routed P9 | P9 routed |
 | Placed timing | slack >= -0.36 ns (5% of the period) | -0.634 ns placed before any timing repair (TNS -58.5 ns, all from the vertex input registers at the west edge); -0.134 ns after the tree's repair | P13 |
 | Hold, fast and slow corners | slack >= 0 | -0.911 ns routed, extracted, before the routed repair; repaired to the 0.05 ns margin after the tree (2,289 hold buffers) | R1 |
-| Recovery of the core reset | slack >= 0 | met | P9 routed |
+| Recovery of the core reset | slack >= 0 | met | R1n sign-off |
 | `mem_ready` to the output stage | inside 2.33 ns | -0.13 ns before the last repair, met after it | P13, R1 tree database |
 | Throughput within strips | at most 3.0 cycles per triangle | 3.000 | bench `test=workload` |
 | Completing vertex to block buffer | at most 12 cycles | 6 (off-screen vertex 1) | bench, all runs |
@@ -22,8 +22,8 @@ LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU
 | Outline | 1.6:1, long side east-west | 3,120 x 1,950 um die, core inset 20 um | R1 |
 | Static IR drop | 3% per rail | 0.29% VDD, 0.30% VSS at 117 mW (typical, workload) | P5 sign-off |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | P5 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | passed | `make function`, this RTL |
-| DRC, LVS | clean | DRC clean (kit deck, main and extra rules), LVS clean | P5 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | passed, three survivors listed by the tool | R1n sign-off |
+| DRC, LVS | clean | LVS clean in R1n; DRC clean in P5 (R1n's DRC still running when recorded) | R1n, P5 sign-off |
 
 The design is flat, so the flat timing across levels that the requirements ask of a hierarchy has nothing to judge.
 
@@ -65,4 +65,4 @@ The test command, run by CI, is `make ci`: the lock, design, bench, coverage and
 
 ## Open items
 
-What is open stands in `signoff/pending`, each row with its figure and the run that gave it. The rows from P9 (setup, hold at the SRAM data inputs, the block SRAMs' mask slew and output load, one shift-mode fanout, unbuffered `scan_out` ports, clock-pin slew on the gated output-queue heads) stand until the sign-off of R1 replaces them; the flow changes since P9 address the output load (capture registers fixed at the SRAM pins), the `scan_out` ports (a buffer after each gate) and the setup (timing-driven placement, repair without buffer chains, a repair on the routed database). Placed timing before any repair misses the trial-netlist target (-0.634 ns against -0.36 ns) on the paths from the vertex input registers, which stand at the west edge for both pin revisions. The utilization at global routing (58.5%) is above the 53% target, so the outline must grow before it is fixed. The RTL is not frozen.
+What is open stands in `signoff/pending`, each row with its figure from R1n, the whole-run sign-off of R1's routed database before the routed repair (`runs/r1_release.rst`): setup -1.025 ns at the slow corner (110 endpoints), hold -0.911 ns at slow and -0.384 ns at fast into the gated output-queue slot registers, whose clock pins see 700 ps of slew at typical; SRAM data-input slew and 45 outputs over 300 fF; one shift-mode fanout of 13; and the reset crossing, where each per-unit reset register is reset by `rst_n` directly and feeds its unit (an RTL change). Twenty-two groups passed in R1n, DRC was still running when these records were written. The routed repair stage (`flow/route_eco.tcl`) did not finish its incremental global routing within the session. Placed timing before any repair misses the trial-netlist target (-0.634 ns against -0.36 ns) on the paths from the vertex input registers, which stand at the west edge for both pin revisions. The utilization at global routing (58.5%) is above the 53% target, so the outline must grow before it is fixed. The RTL is not frozen.
