@@ -143,3 +143,22 @@ slot registers reach their flip-flops with up to 700 ps of slew at typical, so t
 capture late and every short path into them (SRAM read data, scan data) misses hold. The tree
 builder does not hold the slew of nets behind the clock gates; this is the first thing to fix
 before the routed repair, which inserted 571 hold buffers against the same misses.
+
+The tool's verdict line::
+
+    SIGNOFF FAIL lobster_bin (not signed off): 24 passed; failed: crossings, electrical; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+DRC passed (3 of 3, 4,406 s). The figures of the run are in ``runs/signoff.csv`` (``--record``).
+
+Own checks after it (``make record`` runs them whatever the verdict): the floorplan and scan
+target check passed outline, macros, channels, pins, layers and scan (8 chains: seven of 2,190 or
+2,191 flip-flops on ``clk``, one of 430 on ``hclk``) and failed utilization, 58.6% on the routed
+database against 50 to 56%. That failure stopped the recipe, so the port-register, clock-report,
+scan-flush and four-state checks did not run in R1n.
+
+The port-register check was then run by hand on R1n's ``6_final.odb``
+(``scripts/port_registers.tcl``): memory registers at most 96.5 um from their pins, handoff 66.8 um,
+vertex 113.0 um and 224.9 um from the north core edge, all within their limits, but it failed on
+``mem_ready``: no register within four cells of the pin, since the repairs put more cells between
+the pin and its output-stage registers. The scan flush was started by hand and had not ended when
+this record was written.
