@@ -23,7 +23,7 @@ LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU
 | Static IR drop | 3% per rail | 0.29% VDD, 0.30% VSS at 117 mW (typical, workload) | P5 sign-off |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | P5 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | passed, three survivors listed by the tool | R1n sign-off |
-| DRC, LVS | clean | LVS clean in R1n; DRC clean in P5 (R1n's DRC still running when recorded) | R1n, P5 sign-off |
+| DRC, LVS | clean | DRC and LVS clean | R1n sign-off |
 
 The design is flat, so the flat timing across levels that the requirements ask of a hierarchy has nothing to judge.
 
@@ -65,4 +65,4 @@ The test command, run by CI, is `make ci`: the lock, design, bench, coverage and
 
 ## Open items
 
-What is open stands in `signoff/pending`, each row with its figure from R1n, the whole-run sign-off of R1's routed database before the routed repair (`runs/r1_release.rst`): setup -1.025 ns at the slow corner (110 endpoints), hold -0.911 ns at slow and -0.384 ns at fast into the gated output-queue slot registers, whose clock pins see 700 ps of slew at typical; SRAM data-input slew and 45 outputs over 300 fF; one shift-mode fanout of 13; and the reset crossing, where each per-unit reset register is reset by `rst_n` directly and feeds its unit (an RTL change). Twenty-two groups passed in R1n, DRC was still running when these records were written. The routed repair stage (`flow/route_eco.tcl`) did not finish its incremental global routing within the session. Placed timing before any repair misses the trial-netlist target (-0.634 ns against -0.36 ns) on the paths from the vertex input registers, which stand at the west edge for both pin revisions. The utilization at global routing (58.5%) is above the 53% target, so the outline must grow before it is fixed. The RTL is not frozen.
+What is open stands in `signoff/pending`, each row with its figure from R1n, the whole-run sign-off of R1's routed database before the routed repair (`runs/r1_release.rst`): setup -1.025 ns at the slow corner (110 endpoints), hold -0.911 ns at slow and -0.384 ns at fast into the gated output-queue slot registers, whose clock pins see 700 ps of slew at typical; SRAM data-input slew and 45 outputs over 300 fF; one shift-mode fanout of 13; and the reset crossing, where each per-unit reset register is reset by `rst_n` directly and feeds its unit (an RTL change). The whole run ended SIGNOFF FAIL: 24 groups passed (DRC and LVS among them), crossings and electrical failed, slack and clocks open. The own checks fail utilization (58.6% routed against 50 to 56%) and the register depth behind `mem_ready`. The routed repair stage (`flow/route_eco.tcl`) did not finish its incremental global routing within the session. Placed timing before any repair misses the trial-netlist target (-0.634 ns against -0.36 ns) on the paths from the vertex input registers, which stand at the west edge for both pin revisions. The utilization at global routing (58.5%) is above the 53% target, so the outline must grow before it is fixed. The RTL is not frozen.
