@@ -461,9 +461,10 @@ would keep the slave in reset during the master's first address phase.
 The synchronized core reset is distributed through one register per unit
 (vertex port, parser, setup, walker, each lane, allocator, list controller,
 memory port and the core side of the registers). Each of these registers is
-cleared asynchronously by ``rst_n`` and set one cycle after the synchronizer
-releases, so every unit leaves reset in the same cycle, three ``clk`` edges
-after ``rst_n`` rises. With ``scan_mode`` high, ``rst_n`` bypasses both the
+cleared asynchronously by the synchronizer's output, which follows ``rst_n``
+low at once, and set one cycle after the synchronizer releases, so every unit
+leaves reset in the same cycle, three ``clk`` edges after ``rst_n`` rises. The
+raw ``rst_n`` reaches only the synchronizer's two stages. With ``scan_mode`` high, ``rst_n`` bypasses both the
 synchronizer and these registers, and ``hresetn`` drives the fabric
 flip-flops, so both reset pins drive their flip-flops directly.
 

@@ -62,12 +62,13 @@ module lobster_bin #(
 
   // reset copies, one per unit in instance order
   // Every copy holds itself once released. Without that feedback the copies are identical and
-  // synthesis merges them back into one register that drives the whole core.
+  // synthesis merges them back into one register that drives the whole core. The copies are
+  // reset from the synchroniser's output, so that the raw reset reaches only its two stages.
   reg  [11:0] unit_released;
   wire [11:0] unit_rst_n = scan_mode ? {12{rst_n}} : unit_released;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       unit_released <= 12'd0;
     end else begin
       unit_released <= unit_released | {12{core_rst_n}};
