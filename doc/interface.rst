@@ -223,6 +223,28 @@ read in ``SNAP_LATENCY``.
 can meet that bound, and while the core is in reset, initialising, closing a
 list, or waiting to copy a configuration before the next list.
 
+Reset release
+-------------
+
+The rising edges of ``clk`` are counted from the first one after ``rst_n``
+rises, which is edge 1. With ``scan_mode`` low the core leaves reset at edge 3,
+after the two synchronizer stages and the unit reset registers. Each lane then
+writes zero to one tail-table entry at each of edges 4 to 259, and
+``vtx_ready`` first rises at edge 260. This holds when ``hresetn`` is high by
+edge 150, because the port also waits for the fabric to apply its staged bundle
+again, and that copy then ends during the clear. Otherwise ``vtx_ready`` rises
+after the copy.
+
+The core reports itself out of reset to the fabric at edge 11, eight cycles
+after it leaves reset. The fabric takes the report through a two-stage
+synchronizer into ``hclk`` and clears ``STATUS.CORE_IN_RESET`` after four
+consecutive samples of it. With ``hresetn`` high and the first rising edge of
+``hclk`` after ``clk`` edge 11 counted as ``hclk`` edge 1,
+``CORE_IN_RESET`` reads 1 in every data phase that ends at or before ``hclk``
+edge 6 and 0 in every data phase that ends at or after edge 8. The data phase
+that ends at edge 7 can give either value, because the first synchronizer stage
+can resolve either way when the two clock edges are close.
+
 Registers
 ---------
 
@@ -262,9 +284,12 @@ Offset  Name                  Access  Reset         Fields
 ======  ====================  ======  ============  ========================================
 
 Unused bits read as zero. ``STATUS.CORE_IN_RESET`` is 1 from the fabric's reset
-until the fabric has seen the core out of reset, which takes about six
-``hclk`` cycles after the release of ``hresetn`` even when the core is running.
-It also reads 1 while ``rst_n`` alone is low.
+until the fabric has seen the core out of reset. When the core has reported
+itself out of reset before ``hresetn`` rises, and the first rising edge of
+``hclk`` with ``hresetn`` high is counted as edge 1, it reads 1 in every data
+phase that ends at or before edge 6 and 0 from the data phase that ends at edge
+7. After a release of ``rst_n`` it follows Reset release above. It also reads 1
+while ``rst_n`` alone is low.
 ``CONTROL.SNAPSHOT`` is ignored while ``CORE_IN_RESET`` is 1. The snapshot counters wrap.
 ``SNAP_TRIANGLES`` and ``SNAP_LISTS`` count from the release of ``rst_n``.
 ``SNAP_ALLOC`` counts the lanes' prefetched blocks as handed out, so once the
