@@ -30,17 +30,20 @@ xcheck:
 ci: function xcheck early
 
 # own checks of the final database: floorplan and scan targets, port registers, clock tree,
-# scan flush through every chain and the four-state reset check; each prints its verdict
+# scan flush through every chain and the four-state reset check; each runs and prints its verdict
+# whatever the one before gave, and the target fails if any of them fails
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 OWN_REPORTS = build/own
 .PHONY: own-checks
 own-checks: flow-finish
 	mkdir -p $(OWN_REPORTS)
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_ODB=$(FINAL_ODB) | tee $(OWN_REPORTS)/floorplan.txt
-	LB_ODB=$(FINAL_ODB) openroad -no_splash -exit -threads 1 scripts/port_registers.tcl | tee $(OWN_REPORTS)/port_registers.txt
-	ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FLOW_RESULTS)/6_final.spef tclsh scripts/clock_report.tcl | tee $(OWN_REPORTS)/clock_report.txt
-	tclsh scripts/scan_flush.tcl $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.tsv | tee $(OWN_REPORTS)/scan_flush.txt
-	tclsh scripts/reset_xcheck.tcl | tee $(OWN_REPORTS)/reset_xcheck.txt
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_ODB=$(FINAL_ODB) | tee $(OWN_REPORTS)/floorplan.txt || status=1; \
+	LB_ODB=$(FINAL_ODB) openroad -no_splash -exit -threads 1 scripts/port_registers.tcl | tee $(OWN_REPORTS)/port_registers.txt || status=1; \
+	ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FLOW_RESULTS)/6_final.spef tclsh scripts/clock_report.tcl | tee $(OWN_REPORTS)/clock_report.txt || status=1; \
+	tclsh scripts/scan_flush.tcl $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.tsv | tee $(OWN_REPORTS)/scan_flush.txt || status=1; \
+	tclsh scripts/reset_xcheck.tcl | tee $(OWN_REPORTS)/reset_xcheck.txt || status=1; \
+	exit $$status
 
 # full rebuild to GDS, then the sign-off command and the own checks
 # The own checks run whatever the sign-off verdict, and the target fails if either fails.

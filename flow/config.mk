@@ -42,7 +42,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 7250
 
 # floorplan
 # The die is 1.6:1 with the core 20 um inside it. Its height is the one number to change when the outline is fixed.
-export DIE_HEIGHT ?= 1950
+# Run R1 ended at 3,438,000 um2 of cells and macros, 58.6% of the 1,950 um outline's core; 2,050 um
+# gives a core of 6.512 mm2, which that area fills to 52.8%.
+export DIE_HEIGHT ?= 2050
 DIE_WIDTH := $(shell awk 'BEGIN { print $(DIE_HEIGHT) * 1.6 }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 20 20 $(shell awk 'BEGIN { print $(DIE_WIDTH) - 20, $(DIE_HEIGHT) - 20 }')
@@ -81,14 +83,18 @@ export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # routing
-# Repair during global routing is skipped: it ended in DRT-9419 while the clock was missed by far,
-# and the repair on the routed database against extracted parasitics (route_eco.tcl) replaces it.
+# The stock repair at global routing is replaced by the project's own in post_global_route.tcl,
+# which takes out rebuffer chains as the repair after the tree does.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # The last repair runs on the routed database against extracted parasitics, before the filler cells.
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
+# ROUTED_REPAIR=0 finishes the routed database without it.
+ROUTED_REPAIR ?= 1
+ifeq ($(ROUTED_REPAIR),1)
+  export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
+endif
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -20,14 +20,20 @@ proc is_register {inst} {
     return [[$inst getMaster] isSequential]
 }
 
-# port registers: those a port reaches through at most four cells, forwards for inputs and backwards for outputs
+# port registers: those a port reaches through at most four logic cells, forwards for inputs and
+# backwards for outputs; buffers and delay cells that repair inserts are passed through uncounted
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
 proc registers_from {net forward} {
     set found {}
     set seen {}
     set frontier [list $net]
     for {set depth 0} {$depth <= 4 && [llength $frontier]} {incr depth} {
         set next {}
-        foreach current $frontier {
+        for {set index 0} {$index < [llength $frontier]} {incr index} {
+            set current [lindex $frontier $index]
             if {[dict exists $seen [$current getName]]} {
                 continue
             }
@@ -50,7 +56,11 @@ proc registers_from {net forward} {
                         continue
                     }
                     if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
-                        lappend next $other_net
+                        if {[is_buffer $inst]} {
+                            lappend frontier $other_net
+                        } else {
+                            lappend next $other_net
+                        }
                     }
                 }
             }
