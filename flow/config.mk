@@ -83,9 +83,12 @@ export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # routing
-# The stock repair at global routing is replaced by the project's own in post_global_route.tcl,
-# which takes out rebuffer chains as the repair after the tree does.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global routing against its parasitics. The routed repair of run R1 had to fix slew,
+# capacitance and hold on 4,653 nets of the routed database, and its incremental global routing did
+# not end, so the bulk of the repair is done here, where the router still holds its own state. The
+# stock repair is used: the project's own in the hook after global routing stopped at EST-0104 in
+# runs B0 and R2.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl

@@ -219,3 +219,15 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - see record
      - 58.5% at global route
      - R1: release run
+   * - B0
+     - 20f685c
+     - global route (1,950 um outline); tree rebuilt with 250 um leaf wires, global route stopped
+       at 6 overflowing edges
+     - -0.935 at global placement; -0.579 at global route
+     - -59.1; -12.7
+     - -0.960 at global route
+     - 0, then 6
+     - not routed
+     - 2,560 hold buffers, then 4,090
+     - not measured
+     - B0: clock-tree slew, global-route repair and the vertex head
