@@ -23,8 +23,10 @@ tree, hold repair, ties and repair, the die height H follows from
    (1.6 H - 40)(H - 40) = (A + 1.503\,\mathrm{mm^2}) / 0.53
 
 The planned A of 0.80 mm\ :sup:`2` gave H of about 1,680 um. The cells came out at about twice the
-planned area (see the README), so the height was raised to 1,950 um for the full passes; the outline
-is fixed at RTL freeze from the cell area of the final routed database.
+planned area (see the README), so the height was raised to 1,950 um for the full passes up to run
+R1, whose routed cells and macros (3.438 mm\ :sup:`2`) filled 58.6% of that core. From run R2 the
+height is 2,050 um, where the same area fills 52.8%. The outline is fixed at RTL freeze from the
+cell area of the final routed database.
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +34,15 @@ is fixed at RTL freeze from the cell area of the final routed database.
    * - Item
      - Value
    * - Die
-     - 3,120.00 x 1,950.00 um (1.600:1)
+     - 3,280.00 x 2,050.00 um (1.600:1)
    * - Core
-     - (20.16, 22.68) to (3,099.84, 1,927.80) um, 3,079.68 x 1,905.12 um, 5.867 mm\ :sup:`2`
+     - (20.16, 22.68) to (3,259.68, 2,029.86) um, 3,239.52 x 2,007.18 um, 6.502 mm\ :sup:`2`
    * - Rows
-     - 504 rows of CoreSite
+     - 531 rows of CoreSite
    * - Macro area
      - 12 x 784.48 x 118.78 um plus 4 x 702.83 x 136.97 um, 1.503 mm\ :sup:`2`
    * - Cell area at 53%
-     - 1.607 mm\ :sup:`2` in this core
+     - 1.943 mm\ :sup:`2` in this core
 
 Macros
 ------
@@ -121,7 +123,7 @@ Pins
 Pins are constrained by interface and edge in ``flow/floorplan.tcl`` and placed after the first
 global placement, so they sit where their registers are. Every bus is one group in bit order, bit 0
 at the lower coordinate. Pins keep 10 um from the ends of their span. The spans below were read from
-the placed database of the release run R1.
+the placed database of the release run R2.
 
 .. list-table::
    :header-rows: 1
@@ -133,22 +135,22 @@ the placed database of the release run R1.
      - Layer
    * - Vertex input (``vtx_*``)
      - west, top 200 um of the northwest strip
-     - y 1,738.38 to 1,809.78
+     - y 1,840.02 to 1,912.26
      - 70
      - Metal3
    * - Memory write (``mem_*``)
      - south, 360 um at the middle of the spine
-     - x 1,390.56 to 1,557.60
+     - x 1,470.24 to 1,637.28
      - 175
      - Metal2
    * - Renderer handoff (``rnd_*``)
      - east, southeast strip
-     - y 312.90 to 444.78
+     - y 359.94 to 538.02
      - 43
      - Metal3
    * - AHB-Lite, ``irq``, scan, clocks and resets
      - north, spine
-     - x 815.52 to 2,304.48
+     - x 815.52 to 2,464.80
      - 109
      - Metal2
 
@@ -256,16 +258,24 @@ Flow settings
      - ``flow/parasitics.tcl``: the platform's layer resistance and capacitance, capacitance x1.12 at
        the slow corner and x0.88 at the fast corner
      - the estimates then scale as the sign-off extraction does
+   * - Clock leaf wires
+     - ``repair_clock_nets -max_wire_length 250`` after the tree, before its repair
+     - tree buffers legalized up to 800 um from their sinks left clock pins at up to 0.49 ns of
+       slew at slow (B0); with 250 um the worst was 0.18 ns, for about 1,500 more hold buffers
    * - Repair after the tree
      - ``flow/post_cts.tcl`` with ``flow/buffer_chains.tcl``: constraints read again, setup repair,
        rebuffer chains of three or more removed and setup repaired again without new buffers, hold
        repair at a 0.05 ns margin, a last setup pass of sizing and pin swaps
      - on the tree database of P10, chains of up to 26 rebuffer cells held -1.44 ns; without them
        and repaired again it was -0.45 ns
+   * - Repair at global routing
+     - none
+     - the stock repair stopped at DRT-9419 in R2, and an own repair in the hook after global routing
+       at EST-0104 (B0, R2)
    * - Repair on the routed database
      - ``flow/route_eco.tcl`` before the filler cells: extraction with the kit's rules scaled per corner,
-       the same repair, incremental global route and detailed route of the touched nets, antenna
-       repair
+       the same repair, every signal wire taken out, a new global and detailed route, antenna repair;
+       ``ROUTED_REPAIR=0`` finishes without it
      - the last violations are repaired against extracted parasitics, as a scripted stage
 
 The flow stops at the end of global placement when a constraint names nothing, an endpoint is

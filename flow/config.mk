@@ -83,12 +83,11 @@ export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # routing
-# Repair at global routing against its parasitics. The routed repair of run R1 had to fix slew,
-# capacitance and hold on 4,653 nets of the routed database, and its incremental global routing did
-# not end, so the bulk of the repair is done here, where the router still holds its own state. The
-# stock repair is used: the project's own in the hook after global routing stopped at EST-0104 in
-# runs B0 and R2.
-export SKIP_INCREMENTAL_REPAIR = 0
+# No repair at global routing. The stock repair stopped in run R2 as in an earlier run (DRT-9419, a
+# rebuffer instance missing from the router's pin-access set during its parasitics update), and an
+# own repair in the hook after global routing stopped at EST-0104 (B0, R2). The repair on the routed
+# database against extracted parasitics (route_eco.tcl) takes its place.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl

@@ -1,6 +1,5 @@
-# Repair on the routed database against extracted parasitics, then an incremental route of the
-# nets it touched. It runs ahead of the filler cells and leaves the repaired database as
-# 5_2_route_eco.odb.
+# Repair on the routed database against extracted parasitics, then a new route of the whole
+# design. It runs ahead of the filler cells and leaves the repaired database as 5_2_route_eco.odb.
 set ::eco_block [ord::get_db_block]
 
 # extracted parasitics at sign-off's corners
@@ -38,16 +37,13 @@ foreach inst [$::eco_block getInsts] {
     set ::eco_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
 repair_design_helper
 source $::env(LB_FLOW_DIR)/buffer_chains.tcl
 lb_repair_timing {}
 detailed_placement
 check_placement -verbose
 
-# nets at new, moved or resized instances are routed again
+# nets at new, moved or resized instances, counted for the log
 set touched {}
 foreach inst [$::eco_block getInsts] {
     set name [$inst getName]
@@ -62,15 +58,28 @@ foreach inst [$::eco_block getInsts] {
         }
     }
 }
-dict for {name net} $touched {
+utl::info FLW 941 "routed repair: [dict size $touched] nets at new, moved or resized cells"
+
+# Every signal wire is taken out and the design is routed again from a new global route. In run R1
+# the repair touched 4,653 nets, and the incremental global route of those nets ran for more than
+# two hours in the router's maze rounds without ending, while a full route of this block takes
+# about 5 minutes global and 35 detailed on 12 threads.
+set destroyed 0
+foreach net [$::eco_block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-utl::info FLW 940 "routed ECO: [dict size $touched] nets routed again"
+utl::info FLW 942 "routed repair: $destroyed signal wires taken out"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
