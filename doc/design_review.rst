@@ -202,9 +202,10 @@ one machine.
 Layout results for the findings
 -------------------------------
 
-The layout half of findings 1, 5, 9, 10 and 12 was measured on the first full
-pass (run P5, commit 451588f), with the final database, its extracted
-parasitics and the project's SDC in an OpenSTA session of its own.
+The layout half of findings 1, 5, 9, 10 and 12 was measured on run R2n (RTL commit 90c78bd, the
+routed database without the routed repair), with the final database, the flow's extracted
+parasitics scaled to the sign-off corners (capacitance x1.12 at slow, x0.88 at fast) and the
+project's SDC in an OpenROAD session of its own. Cell counts come from ``scripts/cell_kinds.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -215,17 +216,20 @@ parasitics and the project's SDC in an OpenSTA session of its own.
      - Result
    * - 1
      - ``mem_ready`` and ``rnd_ready`` into their output stages, setup slack
-     - ``mem_ready`` -1.55 ns at the slow corner (+0.76 at the fast), still
-       open: the buffer tree over the 175 pin registers takes about 3.6 ns
-       against the plan's 1.8. ``rnd_ready`` +0.05 ns at the slow corner.
+     - ``mem_ready`` -0.222 ns at the slow corner (+1.296 at the fast), still
+       open; ``rnd_ready`` +0.432 ns at the slow corner (+2.409 at the fast)
    * - 5
      - recovery and removal of ``hresetn`` against ``hclk``
-     - recovery +8.58 ns (slow), removal +1.10 ns (slow) and +0.41 ns (fast)
+     - recovery +7.183 ns (slow) and +10.030 ns (fast), removal +0.573 ns
+       (slow) and +0.162 ns (fast)
    * - 9, 10
-     - cells by kind after routing
-     - 52,200 logic cells, 13,999 flip-flops, 5,035 inverters, 11,775 repair
-       and hold buffers, 4,489 clock buffers and 731 clock inverters, 48 clock
-       gates, 545 antenna cells, 16 macros; 55.1% utilization
+     - cells by kind after placement and after routing
+     - placed: 40,176 logic cells, 5,994 inverters, 15,765 flip-flops, 56 clock
+       gates, 12,043 repair buffers, 17,305 ties, 16 macros (91,364 in all).
+       Routed: the same logic, flip-flops and ties, 6,496 clock-tree cells,
+       12,059 repair and 3,000 hold buffers, 816 antenna cells (101,692 without
+       the 255,327 fillers)
    * - 12
      - die ratio in the floorplan check
-     - 3,120 x 1,950 um, 1.600:1, passed in every run from P3 on
+     - 3,280 x 2,050 um, 1.600:1, passed in R2n; the check has passed in every
+       run from P3 on

@@ -231,3 +231,26 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 2,560 hold buffers, then 4,090
      - not measured
      - B0: clock-tree slew, global-route repair and the vertex head
+   * - R2
+     - 90c78bd
+     - routed with no router violations; the routed repair's new global route stopped at 670
+       overflowing edges
+     - -0.076 after the tree; -0.631 at global route; -1.224 routed (extracted)
+     - -1.5; -41.4; -24.6
+     - -2.159 at global route; -1.720 routed
+     - 0 at global route
+     - 0 (router)
+     - 3,000 hold buffers after the tree
+     - 53% at global route
+     - R2: release run on the 2,050 um outline
+   * - R2n
+     - 90c78bd
+     - R2's routed database finished without the routed repair, then ``signoff`` in full
+     - -1.224 at sign-off
+     - -25.75
+     - -1.720 slow, -0.818 fast
+     - 0
+     - 2 (NW.b1, sign-off)
+     - 101,692 without fillers
+     - 53.2% routed
+     - R2: release run on the 2,050 um outline

@@ -30,7 +30,7 @@ proc kind {inst} {
     if {[$master isSequential]} {
         return flip_flop
     }
-    if {[regexp {^clk(buf|load)_} $name]} {
+    if {[regexp {^clk(buf_|load\d)} $name]} {
         return clock_tree
     }
     foreach iterm [$inst getITerms] {

@@ -4,30 +4,30 @@ LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU
 
 ![Routed design: macros in two columns, cells in the spine](doc/images/routed_cells.png)
 
-**Status: not signed off.** The RTL is complete, meets the throughput and latency goals and passes its testbench, coverage and mutants. The first full pass to GDS (run P5) routed with no router violations and passed DRC, LVS, equivalence, crossings, antenna, grid, power and IR drop, with setup missed by 5.31 ns; P9 routed the latest RTL at -3.64 ns. With the port registers fixed at their pins, timing-driven placement and a repair that removes rebuffer chains (runs P10 to P13), the release run R1 on the same RTL met setup after the clock tree (-0.007 ns on one endpoint, TNS 0.0 ns) and routed globally with no overflow. Detailed routing of R1 ended with no violations, at -1.025 ns setup and -0.911 ns hold against extracted parasitics before the routed repair; that repair's incremental global routing had not ended at the session's landing time, so the whole-run `make record` was finished on R1's routed database without it (R1n, `runs/r1_release.rst`). The RTL is not frozen, so the outline is not yet locked. The open items stand in `signoff/pending` with their figures; records are in `runs/`.
+**Status: not signed off.** The RTL is complete, meets the throughput and latency goals and passes its testbench, coverage and mutants. The release run R2 (RTL commit 90c78bd) was built from a clean clone on the 3,280 x 2,050 um outline, routed with no router violations and finished without the routed repair as R2n, whose whole sign-off ended SIGNOFF FAIL with 23 groups passed (LVS, equivalence, gate simulation, structure, antenna, routing, grid, IR drop, power, coverage and mutants among them). The reset crossing now passes. What fails is the hold and setup of the output-queue slot registers behind their clock gates, SRAM data-input slew, 13 clock pins over the slew limit, one port register's skew and two NWell spacing errors at SRAM edges; the routed repair of R2 stopped in its new global route (670 overflowing edges), and the repair at global routing stops in the tool (DRT-9419, EST-0104). The RTL is not frozen. Records are in `runs/`, and every open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 7.25 ns | slack >= 0 | -1.025 ns routed, extracted, before the routed repair (TNS -5.3 ns); -0.007 ns after the tree's repair (TNS 0.0 ns) | R1 |
-| | | -3.64 ns at sign-off on the routed P9 | P9 routed |
-| Placed timing | slack >= -0.36 ns (5% of the period) | -0.634 ns placed before any timing repair (TNS -58.5 ns, all from the vertex input registers at the west edge); -0.134 ns after the tree's repair | P13 |
-| Hold, fast and slow corners | slack >= 0 | -0.911 ns routed, extracted, before the routed repair; repaired to the 0.05 ns margin after the tree (2,289 hold buffers) | R1 |
-| Recovery of the core reset | slack >= 0 | met | R1n sign-off |
-| `mem_ready` to the output stage | inside 2.33 ns | -0.13 ns before the last repair, met after it | P13, R1 tree database |
+| Setup at the slow corner, 7.25 ns | slack >= 0 | -1.224 ns routed (193 endpoints, TNS -25.75 ns, output-queue select into the head register); -0.076 ns after the tree's repair (TNS -1.5 ns) | R2n sign-off, R2 tree database |
+| Placed timing | slack >= -0.36 ns (5% of the period) | -0.935 ns at global placement, all from the vertex head register at the west edge; not met (`runs/b0_tree.rst`) | B0 |
+| Hold, fast and slow corners | slack >= 0 | -1.720 ns slow, -0.818 ns fast, 856 endpoints into the gated slot registers | R2n sign-off |
+| Clock-pin slew at typical | at most 150 ps | 327 ps on 13 of 15,765 pins (700 ps on 475 pins in R1n) | R2n sign-off |
+| Recovery and removal of `hresetn` | slack >= 0 | recovery +7.183 ns slow, removal +0.573 ns slow and +0.162 ns fast | R2n, own session |
+| `mem_ready` to the output stage | inside 2.33 ns | -0.222 ns at slow; `rnd_ready` +0.432 ns | R2n, own session |
 | Throughput within strips | at most 3.0 cycles per triangle | 3.000 | bench `test=workload` |
 | Completing vertex to block buffer | at most 12 cycles | 6 (off-screen vertex 1) | bench, all runs |
-| Cells | about 32,000 | 64,960 mapped at commit 20f685c, 1,844 buffers aside; 88,822 placed cells after routing in P5 | `scripts/unit_cells.sh`, P5 |
-| SRAM macros | 16 | 16 | P5, R1 |
-| Utilization (cells and macros over the core) | 53% | 54% placed, 58% after the tree, 59% at global route (3,434,974 um2 over 5.867 mm2) | R1 |
-| Outline | 1.6:1, long side east-west | 3,120 x 1,950 um die, core inset 20 um | R1 |
-| Static IR drop | 3% per rail | 0.29% VDD, 0.30% VSS at 117 mW (typical, workload) | P5 sign-off |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | P5 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | passed, three survivors listed by the tool | R1n sign-off |
-| DRC, LVS | clean | DRC and LVS clean | R1n sign-off |
+| Cells | about 32,000 | 64,960 mapped at commit 20f685c, 1,844 buffers aside; 101,692 routed cells without fillers (40,176 logic, 15,765 flip-flops, 17,305 ties) | `scripts/unit_cells.sh`, `scripts/cell_kinds.tcl` on R2n |
+| SRAM macros | 16 | 16 | R2n |
+| Utilization (cells and macros over the core) | 53% | 53.2% routed (3,459,359 um2 over 6,502,300 um2) | R2n, own floorplan check |
+| Outline | 1.6:1, long side east-west | 3,280 x 2,050 um die, core inset 20 um; 53% gives a die height of 2,052 um (3,284 x 2,052 um) at R2n's area | R2n |
+| Static IR drop | 3% per rail | 0.41% VDD, 0.42% VSS at 132.4 mW (typical, workload) | R2n sign-off |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | R2n sign-off |
+| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20; the two survivors are argued equivalent in `tb/equivalent_mutants.rst` | R2n sign-off |
+| DRC, LVS | clean | LVS clean; DRC 2 errors of NW.b1 at SRAM edges | R2n sign-off |
 
 The design is flat, so the flat timing across levels that the requirements ask of a hierarchy has nothing to judge.
 
-The mapped cell count is about twice the specification's 32,000, and it grew by a fifth during the timing work (51,917 at the first synthesis). `TILES` changes it by 13 cells, because the window tests are a small part of the walker, so it stays at 4. Two functions account for most of the excess: setup's cross products and their carry-save pipeline in a kit without a full-adder cell (19,308 cells), and each lane's six-entry output queue with its head register (about 2,600 flip-flops and 7,000 cells a lane), which is what lets the acceptance rule guarantee the 12-cycle bound while the memory port stalls and still take one triangle every three cycles.
+The mapped cell count is about twice the specification's 32,000, and it grew by a fifth during the timing work (51,917 at the first synthesis). `TILES` changes it by 13 cells, because the window tests are a small part of the walker, so it stays at 4. Two functions account for most of the excess: setup's cross products and their carry-save pipeline in a kit without a full-adder cell (19,308 cells), and each lane's six-entry output queue with its head register (about 2,600 flip-flops and 7,000 cells a lane), which is what lets the acceptance rule guarantee the 12-cycle bound while the memory port stalls and still take one triangle every three cycles. In layout, every flip-flop of the kit has a reset pin, so each flip-flop without a reset and each tied macro pin gets a tie cell (17,305 in R2n).
 
 The locked `cells` value is 64,000, twice the specification's 32,000, and the sign-off tool allows 1.5 times it, so the size check passes far above the specification's figure. This limit does not state the requirement, and the own figure above is the one reported.
 
@@ -65,4 +65,11 @@ The test command, run by CI, is `make ci`: the lock, design, bench, coverage and
 
 ## Open items
 
-What is open stands in `signoff/pending`, each row with its figure from R1n, the whole-run sign-off of R1's routed database before the routed repair (`runs/r1_release.rst`): setup -1.025 ns at the slow corner (110 endpoints), hold -0.911 ns at slow and -0.384 ns at fast into the gated output-queue slot registers, whose clock pins see 700 ps of slew at typical; SRAM data-input slew and 45 outputs over 300 fF; one shift-mode fanout of 13; and the reset crossing, where each per-unit reset register is reset by `rst_n` directly and feeds its unit (an RTL change). The whole run ended SIGNOFF FAIL: 24 groups passed (DRC and LVS among them), crossings and electrical failed, slack and clocks open. The own checks fail utilization (58.6% routed against 50 to 56%) and the register depth behind `mem_ready`. The routed repair stage (`flow/route_eco.tcl`) did not finish its incremental global routing within the session. Placed timing before any repair misses the trial-netlist target (-0.634 ns against -0.36 ns) on the paths from the vertex input registers, which stand at the west edge for both pin revisions. The utilization at global routing (58.5%) is above the 53% target, so the outline must grow before it is fixed. The RTL is not frozen.
+Each stands in `signoff/pending` with its figure from R2n (`runs/r2_release.rst`).
+
+- The gated output-queue slot clocks: a few gated branches route far longer than the tree builder estimates, so their registers are clocked up to 2.9 ns after the SRAM capture registers that feed them, which gives the hold misses (-1.720 ns) and the remaining clock-pin slew. The slot registers of one entry spread over about 1 mm, and the tree below each gate needs to be built from the routed picture (gate placement, a bound on each entry's spread).
+- Routed setup of -1.224 ns on the output-queue select (`oq_after` to `head_slots`), and SRAM data-input slew: nothing repairs after global routing, because the stock repair there stops at DRT-9419, an own repair in the hook after global routing at EST-0104, and the routed repair's new global route overflowed. The select may call for an RTL change (a copy of `oq_after` per part of the head register), so the RTL is not frozen.
+- Two NWell spacing errors where cells stand against block SRAM edges: the floorplan needs a cell-free ring around the macros.
+- One port register (`u_lane2.u_block0.dout[63]`) 0.675 ns from the mean clock arrival against 0.5 ns.
+- Placed timing of the vertex head (-0.935 ns against -0.36 ns): a register stage between the port and the parser's decode was worked through and dropped, since the launch-to-acceptance loop has no spare cycle at three cycles per triangle (`runs/b0_tree.rst`).
+- The lock's `cells` value misstates the specification (above).
