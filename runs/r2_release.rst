@@ -137,4 +137,20 @@ R2n is R2's ``5_2_route.odb`` finished with ``ROUTED_REPAIR=0`` in a clean clone
 
 DRC took 4,458 s. The own checks on R2n's final database: floorplan check passed in full
 (utilization 53.2%: cells 1,956,126 um2 and macros 1,503,233 um2 over a core of 6,502,300 um2),
-port registers passed (mem 164.1 um, rnd 160.5 um, vtx 114.8 um, 224.9 um from the north edge).
+port registers passed (mem 164.1 um, rnd 160.5 um, vtx 114.8 um, 224.9 um from the north edge),
+the scan flush passed (eight chains, 4,398 shift cycles, every flip-flop checked) and the four-state
+reset check passed on the RTL. The own clock report (the flow's extracted parasitics, one corner per
+session)::
+
+    clock sinks     corner  count    min_ns   mean_ns    max_ns  skew_ns
+    clk   registers slow   15335     3.424     3.833     6.025    2.601
+    clk   registers fast   15335     1.561     1.737     2.838    1.278
+    clk   sram      slow      20     3.739     3.967     4.328    0.589
+    clk   sram      fast      20     1.682     1.792     2.005    0.323
+    hclk  registers slow     430     1.119     1.133     1.143    0.024
+
+The SRAM clock pins arrive 0.13 ns after the registers' mean at slow, and the 2.6 ns of register
+skew is the long gated slot branches described above. The target ``make record`` exited with 1, as
+it must on a failed sign-off.
+
+Not run on R2: sign-off and own checks, since it has no repaired database.
