@@ -86,9 +86,13 @@ route stopped after its 30 rounds::
     Total         2 /  2 / 670
     [ERROR GRT-0116] Global routing finished with congestion.
 
-The first global route of the same placement had no overflow. The cause (the 1,224 new cells, or
-a setting that the repair session lacks against the global-route stage, such as the pin access of
-the macros on Metal4) was not found in this session. R2 therefore has no repaired database.
+The first global route of the same placement had no overflow, with the same routing resources per
+layer (read from both logs). The new route is 3.7% longer (10.70 against 10.32 m), and the
+overflowing edges of ``congestion_eco.rpt`` lie in lane 0's output queue east of the west macro
+column (x 550 to 810 um, y 1,280 to 1,390 um), where the slot registers, their stretched gated clock
+branches and most of the new hold buffers (nets ``net5xxxx``) meet. The hold buffers answer the
+late slot clocks, so the clock tree is the fix, not more routing room. R2 therefore has no repaired
+database.
 
 R2n: the routed database without the routed repair
 --------------------------------------------------
