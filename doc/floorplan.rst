@@ -114,8 +114,9 @@ from the channel onto the vertical layers need about 90 um of Metal2 and Metal4 
 40 um inside the channel plus the spine edge is enough.
 
 The 15 um gaps between abutting macro edges hold no pins, and cells there would be reached only
-through the gap's ends. Hard placement blockages keep them empty (six in all). Rows are cut 1 um
-around every macro.
+through the gap's ends. Hard placement blockages keep them empty (six in all). Rows are cut 3 um
+around every macro: with 1 um, run R2n had two NWell spacing errors (NW.b1, 1.8 um) where a tie cell
+and a buffer stood against block SRAM edges.
 
 Pins
 ----

@@ -58,7 +58,9 @@ foreach {side top lanes} $columns {
         set top [expr {$top - $lane_height - $abutment}]
     }
 }
-cut_rows -halo_width_x 1 -halo_width_y 1
+# Rows are cut 3 um around every macro. With 1 um, a tie cell and a buffer stood 1 um from block SRAM
+# edges, and their NWell broke the 1.8 um NWell spacing (NW.b1) to the SRAM's (run R2n).
+cut_rows -halo_width_x 3 -halo_width_y 3
 
 # The 15 um gaps between abutting macros are too narrow to reach, so they stay empty.
 foreach {side top lanes} $columns {

@@ -538,6 +538,11 @@ module lb_lane #(
     reg [INDEX_WIDTH-1:0] oq_write;
     reg [OQ_DEPTH-1:0]    oq_head;
     reg [OQ_DEPTH-1:0]    oq_after;
+    // One copy of oq_after for each 32-bit part of the head register: a single register drove 283
+    // select gates across the output queue, and its paths set the routed setup slack (run R2n).
+    // The copies are kept apart in synthesis.
+    (* keep *) reg [OQ_DEPTH-1:0] oq_after_part [0:7];
+    integer    copy;
     reg        oq_ready;
 
     always @(posedge clk) begin
@@ -556,6 +561,9 @@ module lb_lane #(
             oq_write <= {INDEX_WIDTH{1'b0}};
             oq_head <= {{(OQ_DEPTH-1){1'b0}}, 1'b1};
             oq_after <= {{(OQ_DEPTH-2){1'b0}}, 2'b10};
+            for (copy = 0; copy < 8; copy = copy + 1) begin
+                oq_after_part[copy] <= {{(OQ_DEPTH-2){1'b0}}, 2'b10};
+            end
             oq_ready <= 1'b0;
             oq_count <= 3'd0;
         end else begin
@@ -567,8 +575,14 @@ module lb_lane #(
             if (oq_pop) begin
                 oq_head <= {oq_head[OQ_DEPTH-2:0], oq_head[OQ_DEPTH-1]};
                 oq_after <= {oq_after[OQ_DEPTH-2:0], oq_after[OQ_DEPTH-1]};
+                for (copy = 0; copy < 8; copy = copy + 1) begin
+                    oq_after_part[copy] <= {oq_after_part[copy][OQ_DEPTH-2:0], oq_after_part[copy][OQ_DEPTH-1]};
+                end
             end
             assert (oq_after == {oq_head[OQ_DEPTH-2:0], oq_head[OQ_DEPTH-1]}) else $error("lane %0d: entry behind the head out of step", LANE);
+            for (copy = 0; copy < 8; copy = copy + 1) begin
+                assert (oq_after_part[copy] == oq_after) else $error("lane %0d: copy %0d of the entry behind the head out of step", LANE, copy);
+            end
             oq_ready <= oq_count > {2'b00, oq_pop};
             assert (oq_ready == (oq_count > {2'b00, arriving_valid})) else $error("lane %0d: output-queue valid out of step", LANE);
             oq_count <= oq_count + {2'b00, pending_valid} - {2'b00, oq_pop};
@@ -586,10 +600,11 @@ module lb_lane #(
     wire [256*OQ_DEPTH-1:0] entry_block;
 
     genvar index;
+    genvar part;
     generate
         for (index = 0; index < OQ_DEPTH; index = index + 1) begin : entry
             wire       link_clock;
-            wire       slot_clock;
+            wire [2:0] slot_clock;
             reg [26:0] address;
             reg [31:0] link;
             reg [31:0] slot6;
@@ -605,12 +620,17 @@ module lb_lane #(
                 .gclk        (link_clock)
             );
 
-            lb_clock_gate u_slot_gate (
-                .clk         (clk),
-                .enable      (arriving_position[index]),
-                .test_enable (scan_en),
-                .gclk        (slot_clock)
-            );
+            // One gate for each block SRAM's 64 bits, which stand in that SRAM's channel: a gate for
+            // all 192 bits drove registers spread over 1 mm, and its branches came out up to 2.9 ns
+            // late after routing (run R2n).
+            for (part = 0; part < 3; part = part + 1) begin : slot
+                lb_clock_gate u_slot_gate (
+                    .clk         (clk),
+                    .enable      (arriving_position[index]),
+                    .test_enable (scan_en),
+                    .gclk        (slot_clock[part])
+                );
+            end
 
             always @(posedge link_clock) begin
                 address <= pending_address;
@@ -618,8 +638,16 @@ module lb_lane #(
                 slot6 <= pending_slot6;
             end
 
-            always @(posedge slot_clock) begin
-                slots <= {block2_data, block1_data, block0_data};
+            always @(posedge slot_clock[0]) begin
+                slots[63:0] <= block0_data;
+            end
+
+            always @(posedge slot_clock[1]) begin
+                slots[127:64] <= block1_data;
+            end
+
+            always @(posedge slot_clock[2]) begin
+                slots[191:128] <= block2_data;
             end
 
             assign entry_address[27*index +: 27] = address;
@@ -633,13 +661,17 @@ module lb_lane #(
     reg  [26:0]         next_address;
     reg  [255:0]        next_block;
     integer             position;
+    integer             slice;
 
     always @(*) begin
         next_address = 27'd0;
         next_block = 256'd0;
         for (position = 0; position < OQ_DEPTH; position = position + 1) begin
-            next_address = next_address | ({27{oq_after[position]}} & entry_address[27*position +: 27]);
-            next_block = next_block | ({256{oq_after[position]}} & entry_block[256*position +: 256]);
+            next_address = next_address | ({27{oq_after_part[7][position]}} & entry_address[27*position +: 27]);
+            for (slice = 0; slice < 8; slice = slice + 1) begin
+                next_block[32*slice +: 32] = next_block[32*slice +: 32]
+                    | ({32{oq_after_part[slice][position]}} & entry_block[256*position + 32*slice +: 32]);
+            end
         end
     end
 
@@ -667,7 +699,7 @@ module lb_lane #(
         end
     end
     wire head_link_clock;
-    wire head_slot_clock;
+    wire [2:0] head_slot_clock;
 
     lb_clock_gate u_head_link_gate (
         .clk         (clk),
@@ -676,12 +708,17 @@ module lb_lane #(
         .gclk        (head_link_clock)
     );
 
-    lb_clock_gate u_head_slot_gate (
-        .clk         (clk),
-        .enable      (slots_at_head | oq_pop),
-        .test_enable (scan_en),
-        .gclk        (head_slot_clock)
-    );
+    // one gate for each block SRAM's part of the head, as for the entries
+    generate
+        for (part = 0; part < 3; part = part + 1) begin : head_slot
+            lb_clock_gate u_head_slot_gate (
+                .clk         (clk),
+                .enable      (slots_at_head | oq_pop),
+                .test_enable (scan_en),
+                .gclk        (head_slot_clock[part])
+            );
+        end
+    endgenerate
 
     reg [26:0]  head_address;
     reg [63:0]  head_link;
@@ -692,8 +729,16 @@ module lb_lane #(
         head_link <= link_direct ? {pending_link, pending_slot6} : next_block[255:192];
     end
 
-    always @(posedge head_slot_clock) begin
-        head_slots <= slots_direct ? {block2_data, block1_data, block0_data} : next_block[191:0];
+    always @(posedge head_slot_clock[0]) begin
+        head_slots[63:0] <= slots_direct ? block0_data : next_block[63:0];
+    end
+
+    always @(posedge head_slot_clock[1]) begin
+        head_slots[127:64] <= slots_direct ? block1_data : next_block[127:64];
+    end
+
+    always @(posedge head_slot_clock[2]) begin
+        head_slots[191:128] <= slots_direct ? block2_data : next_block[191:128];
     end
 
     wire [255:0] head_block = {head_link, head_slots};
