@@ -1,5 +1,15 @@
-# Repair on the routed database against extracted parasitics, then a new route of the whole
-# design. It runs ahead of the filler cells and leaves the repaired database as 5_2_route_eco.odb.
+# Repair on the routed database against extracted parasitics, then a new route of the whole design.
+# It runs ahead of the filler cells and leaves the repaired database as 5_2_route_eco.odb.
+#
+# Earlier forms of this stage, and what they gave:
+# - R1: repair, a free detailed placement, then an incremental route of the 4,653 touched nets;
+#   the incremental global route ran for more than two hours in its maze rounds without ending.
+# - R2: repair, a free detailed placement, then every signal wire taken out and the design routed
+#   again; the placement moved cells on 8,310 nets and the new global route overflowed by 670 edges
+#   in lane 0's output queue.
+# Here every cell that the repair leaves as it was, and that no new or resized cell overlaps, is
+# locked during the detailed placement, so the new and resized cells find room among cells that
+# stay put, and the new global route meets nearly the placement that the first one routed.
 set ::eco_block [ord::get_db_block]
 
 # extracted parasitics at sign-off's corners
@@ -10,6 +20,10 @@ proc eco_parasitics {stage} {
     if {![info exists ::eco_corner_defined]} {
         define_process_corner -ext_model_index 0 X
         set ::eco_corner_defined 1
+        # Nets that the repair changes are estimated from their placement; every other net keeps
+        # its extracted parasitics, read below. Without an estimate the resizer gives a changed net
+        # no wire at all (EST-0027).
+        estimate_parasitics -placement
     }
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     write_spef $spef
@@ -32,18 +46,93 @@ proc eco_parasitics {stage} {
 }
 eco_parasitics route
 
-# what each instance is before the repair
+# each instance's master and place, and each net's pins, before the repair
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
 foreach inst [$::eco_block getInsts] {
     set ::eco_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+foreach net [$::eco_block getNets] {
+    if {![$net isSpecial]} {
+        set ::eco_pins([$net getName]) [eco_net_pins $net]
+    }
+}
 
+# Repair without removing buffers, so that the cells of the routed database stay where they are.
+# (Tried with an incremental global route open, the removal of twelve rebuffer cells in chains also
+# drove an edge's usage below zero, GRT-0229, on R2's routed database.)
 repair_design_helper
-source $::env(LB_FLOW_DIR)/buffer_chains.tcl
-lb_repair_timing {}
+repair_timing_helper -setup -sequence "sizeup,swap,buffer,clone" -skip_buffer_removal
+repair_timing_helper -hold
+repair_timing_helper -setup -sequence "sizeup,swap" -skip_buffer_removal
+
+# Cells that the repair left as they were are locked while the new and resized ones are legalised,
+# except those that a new or resized cell now overlaps, which may make room for it. With every
+# unchanged cell locked, a resized flip-flop was left overlapping the tie cell beside it (DPL-0033
+# on R2's database); freeing every cell within 4 um of a change freed 8,153 cells, and the moves
+# put 6,564 nets into the incremental route.
+set bin 10.0
+set dbu [$::eco_block getDbUnitsPerMicron]
+set margin [expr {int(0.5 * $dbu)}]
+set changed {}
+set bins {}
+foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::eco_before($name)] || [lindex $::eco_before($name) 0] ne [[$inst getMaster] getName]} {
+        dict set changed $name $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        set box [$inst getBBox]
+        for {set x [expr {int([$box xMin] / $dbu / $bin)}]} {$x <= int([$box xMax] / $dbu / $bin)} {incr x} {
+            dict lappend bins "$x,[expr {int([$box yMin] / $dbu / $bin)}]" $inst
+        }
+    }
+}
+set free {}
+foreach inst [dict values $changed] {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    for {set x [expr {int($x1 / $dbu / $bin)}]} {$x <= int($x2 / $dbu / $bin)} {incr x} {
+        for {set y [expr {int($y1 / $dbu / $bin)}]} {$y <= int($y2 / $dbu / $bin)} {incr y} {
+            if {![dict exists $bins "$x,$y"]} {
+                continue
+            }
+            foreach other [dict get $bins "$x,$y"] {
+                set obox [$other getBBox]
+                if {[$obox xMin] < $x2 && [$obox xMax] > $x1 && [$obox yMin] < $y2 && [$obox yMax] > $y1} {
+                    dict set free [$other getName] 1
+                }
+            }
+        }
+    }
+}
+set locked {}
+foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed $name] || [dict exists $free $name]} {
+        continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+utl::info FLW 943 "routed repair: [dict size $changed] new or resized cells placed with [dict size $free] unchanged cells that they overlap; [llength $locked] locked"
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# nets at new, moved or resized instances, counted for the log
+# nets whose pins changed, or that reach a new, moved or resized cell, counted for the log
 set touched {}
 foreach inst [$::eco_block getInsts] {
     set name [$inst getName]
@@ -54,16 +143,24 @@ foreach inst [$::eco_block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+            dict set touched [$net getName] 1
         }
     }
 }
-utl::info FLW 941 "routed repair: [dict size $touched] nets at new, moved or resized cells"
+foreach net [$::eco_block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && ![dict exists $touched $name]
+            && (![info exists ::eco_pins($name)] || $::eco_pins($name) ne [eco_net_pins $net])} {
+        dict set touched $name 1
+    }
+}
+utl::info FLW 941 "routed repair: [dict size $touched] nets at new, moved or resized cells or with new pins"
 
-# Every signal wire is taken out and the design is routed again from a new global route. In run R1
-# the repair touched 4,653 nets, and the incremental global route of those nets ran for more than
-# two hours in the router's maze rounds without ending, while a full route of this block takes
-# about 5 minutes global and 35 detailed on 12 threads.
+# Every signal wire is taken out and the design is routed again from a new global route. The
+# incremental global route of the touched nets did not end: 4,653 nets ran for more than two hours
+# in R1, and 6,564 and 4,536 nets on R2's database ran for over 15 minutes in its maze rounds
+# (FastRouteCore::mazeRouteMSMD under GlobalRouter::updateDirtyRoutes) before they were stopped.
+# A full route of this block takes about 5 minutes global and 35 detailed on 12 threads.
 set destroyed 0
 foreach net [$::eco_block getNets] {
     if {[$net isSpecial]} {
@@ -79,7 +176,11 @@ utl::info FLW 942 "routed repair: $destroyed signal wires taken out"
 
 source $::env(FASTROUTE_TCL)
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 -verbose
+# On R2's database the new global route, with the placement locked, ended at 88 overflowing edges
+# after 30 rounds (670 with a free placement). It gets 100 rounds here, and what overflow is left
+# goes to the detailed router, whose violation count then decides whether the repaired database
+# is used (see runs/index.rst).
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 100 -allow_congestion -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
