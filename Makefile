@@ -3,7 +3,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/lobster_bin.toml
 THREADS ?= 8
 
-.PHONY: all ci bench function early model signoff record clean xcheck
+.PHONY: all ci bench function early model signoff record clean xcheck increment-check
 all: ci
 
 include flow/flow.mk
@@ -27,7 +27,15 @@ model:
 xcheck:
 	tclsh scripts/reset_xcheck.tcl
 
-ci: function xcheck early
+# lookahead increment equal to + 1, and the check seen to fail on a bad copy
+increment-check:
+	bash scripts/increment_check.sh rtl/lb_increment.v
+	mkdir -p build/increment
+	sed -f tests/cases/lb_increment_bad.sed rtl/lb_increment.v > build/increment/lb_increment_bad.v
+	! cmp -s rtl/lb_increment.v build/increment/lb_increment_bad.v
+	! bash scripts/increment_check.sh build/increment/lb_increment_bad.v > /dev/null
+
+ci: function xcheck increment-check early
 
 # own checks of the final database: floorplan and scan targets, port registers, clock tree,
 # scan flush through every chain and the four-state reset check; each runs and prints its verdict

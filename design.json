@@ -7,6 +7,7 @@
     "rtl/lb_sram_tail.v",
     "rtl/lb_sram_block.v",
     "rtl/lb_vtx_in.v",
+    "rtl/lb_increment.v",
     "rtl/lb_parser.v",
     "rtl/lb_setup.v",
     "rtl/lb_walker.v",

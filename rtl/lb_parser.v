@@ -310,6 +310,20 @@ module lb_parser (
       fifo1 <= push_entry;
   end
 
+  // the two addresses step by one through a lookahead increment (see lb_increment)
+  wire [28:0] beat_plus_one;
+  wire [27:0] head_plus_one;
+
+  lb_increment #(.WIDTH(29)) u_beat_increment (
+    .value          (beat_address),
+    .value_plus_one (beat_plus_one)
+  );
+
+  lb_increment #(.WIDTH(28)) u_head_increment (
+    .value          (head_address),
+    .value_plus_one (head_plus_one)
+  );
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_address <= 29'd0;
@@ -320,17 +334,15 @@ module lb_parser (
     end else begin
       if (cfg_load)
         beat_address <= {cfg_param_base, 1'b0};
-      else if (take_vertex)
-        beat_address <= beat_address + 29'd1;
-      else if (take_eol)
-        beat_address <= beat_address + {28'd0, beat_address[0]};
+      else if (take_vertex | (take_eol & beat_address[0]))
+        beat_address <= beat_plus_one;
       fifo_head <= fifo_head ^ pop;
       fifo_count <= fifo_count_next;
       pw_valid_q <= fifo_count_next != 2'd0;
       if (cfg_load)
         head_address <= cfg_param_base;
       else if (pop)
-        head_address <= head_address + 28'd1;
+        head_address <= head_plus_one;
     end
   end
 
