@@ -181,6 +181,12 @@ pin_access
 # goes to the detailed router, whose violation count then decides whether the repaired database
 # is used (see runs/index.rst).
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 100 -allow_congestion -verbose
+# Antennas are repaired on the new global route, as the flow's global routing step does: the layer
+# jumpers of the first route go with its wires. Without this step, R3's routed repair met 521
+# antenna nets after its detailed route, and each repair round then took a detailed route more.
+# Five rounds, the flow's default for MAX_REPAIR_ANTENNAS_ITER_GRT.
+repair_antennas -iterations 5
+check_placement -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
