@@ -195,5 +195,8 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-eco_parasitics eco
+# No extraction after the new route: extract_parasitics drops the router's patches from the wires,
+# and the session goes on to the filler cells and the saved databases. R3's routed repair extracted
+# here and its sign-off found 15,604 Metal2, 2,622 Metal3 and 1,160 Metal4 minimum-area errors. The
+# timing of the repaired database is sign-off's.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
