@@ -202,10 +202,12 @@ one machine.
 Layout results for the findings
 -------------------------------
 
-The layout half of findings 1, 5, 9, 10 and 12 was measured on run R2n (RTL commit 90c78bd, the
-routed database without the routed repair), with the final database, the flow's extracted
-parasitics scaled to the sign-off corners (capacitance x1.12 at slow, x0.88 at fast) and the
-project's SDC in an OpenROAD session of its own. Cell counts come from ``scripts/cell_kinds.tcl``.
+The layout half of findings 1, 5, 9, 10 and 12 was measured on run R3 (RTL commit 781c0b0, the
+routed database after the routed repair), with the final database, the extracted parasitics that the
+routed repair wrote before its new route was finished, scaled to the sign-off corners (capacitance
+x1.12 at slow, x0.88 at fast), and the project's SDC in an OpenROAD session of its own. Cell counts
+come from ``scripts/cell_kinds.tcl``. The figures of R2n (RTL 90c78bd, no routed repair) are in
+``runs/r2_release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -216,20 +218,21 @@ project's SDC in an OpenROAD session of its own. Cell counts come from ``scripts
      - Result
    * - 1
      - ``mem_ready`` and ``rnd_ready`` into their output stages, setup slack
-     - ``mem_ready`` -0.222 ns at the slow corner (+1.296 at the fast), still
-       open; ``rnd_ready`` +0.432 ns at the slow corner (+2.409 at the fast)
+     - ``mem_ready`` -0.090 ns at the slow corner (+1.380 at the fast), still
+       open (R2n: -0.222); ``rnd_ready`` +0.081 ns at the slow corner (+2.342 at
+       the fast)
    * - 5
      - recovery and removal of ``hresetn`` against ``hclk``
-     - recovery +7.183 ns (slow) and +10.030 ns (fast), removal +0.573 ns
-       (slow) and +0.162 ns (fast)
+     - recovery +7.959 ns (slow) and +10.347 ns (fast), removal +0.826 ns
+       (slow) and +0.241 ns (fast)
    * - 9, 10
      - cells by kind after placement and after routing
-     - placed: 40,176 logic cells, 5,994 inverters, 15,765 flip-flops, 56 clock
-       gates, 12,043 repair buffers, 17,305 ties, 16 macros (91,364 in all).
-       Routed: the same logic, flip-flops and ties, 6,496 clock-tree cells,
-       12,059 repair and 3,000 hold buffers, 816 antenna cells (101,692 without
-       the 255,327 fillers)
+     - placed: 40,725 logic cells, 5,985 inverters, 15,957 flip-flops, 112 clock
+       gates, 12,027 repair buffers, 17,305 ties, 16 macros (92,137 in all).
+       Routed: the same logic, flip-flops and ties, 6,781 clock-tree cells,
+       12,221 repair and 2,586 hold buffers, 1,625 antenna cells (103,347
+       without the 250,774 fillers)
    * - 12
      - die ratio in the floorplan check
-     - 3,280 x 2,050 um, 1.600:1, passed in R2n; the check has passed in every
+     - 3,280 x 2,050 um, 1.600:1, passed in R3; the check has passed in every
        run from P3 on

@@ -254,3 +254,40 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 101,692 without fillers
      - 53.2% routed
      - R2: release run on the 2,050 um outline
+   * - E1
+     - 90c78bd
+     - trials of the routed repair on R2's routed database: locked placement, incremental and full
+       new global routes
+     - not routed to the end
+     - not timed
+     - 0.000 after repair (estimate)
+     - 88 and 119 (full routes); incremental routes stopped
+     - not routed
+     - 1,309 new or resized cells
+     - not measured
+     - R3: release run with split slot clock gates, copies of the head select and the routed repair
+   * - R3
+     - 781c0b0
+     - clean clone to the routed database, routed repair and finish at 44e29e6, then ``signoff`` in
+       full
+     - -0.310 after the tree; -0.676 at global route; -1.222 routed before the repair; -0.185 at
+       sign-off
+     - -23.6; -83.6; -22.5; -3.10
+     - -0.741 at global route; -0.954 before the repair; -0.074 slow, -0.111 fast at sign-off
+     - 0 at global route and in the repair's new route
+     - 0 (router); see the record for sign-off
+     - 92,137 placed; 103,347 routed without fillers
+     - see the record
+     - R3: release run with split slot clock gates, copies of the head select and the routed repair
+   * - R3c
+     - 781c0b0
+     - R3's placement, tree again with the clock buffers raised (44e29e6); stopped in detailed
+       routing
+     - -0.453 after the tree; -1.011 at global route (parameter address increment)
+     - -1.5; -49.4
+     - -0.330 at global route
+     - 0
+     - not routed
+     - 2,209 hold buffers after the tree
+     - not measured
+     - R3: release run with split slot clock gates, copies of the head select and the routed repair
