@@ -76,4 +76,60 @@ capacitance violations, met setup on its parasitics but for -0.070 ns on 10 endp
 port's output registers, and inserted 209 hold buffers for 273 endpoints. Of 395 new or resized
 cells it placed around 99,437 locked ones, freeing the 1,155 that they overlapped; 1,570 nets were
 touched. Its new global route ended with no overflow at 21.24%, and the antenna repair on it took
-54 nets to none. Its detailed route then met 224 antenna nets, and its antenna rounds followed.
+54 nets to none. Its detailed route still met 224 antenna nets, which two antenna rounds took to 17
+and none. The final database holds 102,770 cells without the 251,510 fillers (2,596 hold buffers,
+12,025 repair buffers, 6,690 clock-tree cells, 1,193 antenna cells; ``scripts/cell_kinds.tcl``), and
+the own floorplan check reads 53.7% utilization (cells 1,990,457 um2 and macros 1,503,233 um2 over
+6,502,300 um2). At 53% that area takes a die of about 3,302 x 2,064 um at 1.6:1.
+
+Partial sign-off
+----------------
+
+There was no time in this session for R4's full sign-off, whose DRC alone took 74 minutes in R3.
+The groups below were run on R4's final database in the clone at commit 29685e6
+(``signoff run signoff/lobster_bin.toml --only slack,clocks,electrical,antenna,routing,lvs,equiv,crossings
+-j 8``), whose verdict was::
+
+    SIGNOFF FAIL lobster_bin (not signed off): 5 passed; failed: clocks; open: slack, electrical
+
+The verdicts name the pending rows of that commit, which are R2n's. Not run: DRC, IR drop,
+power, gate simulation, structure, the function groups and the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - R3
+     - R4
+   * - slack, setup at slow
+     - -0.185 ns, 91 endpoints, TNS -3.10 ns
+     - -0.476 ns, 40 of 33,850 endpoints, TNS -3.28 ns; ``u_walker.request_lanes[0]`` to
+       ``u_lane1.stage7_valid``
+   * - slack, hold
+     - -0.074 ns slow, -0.111 ns fast (38 endpoints)
+     - met at slow; -0.022 ns typical (1 endpoint), -0.054 ns fast (26 endpoints) at tail SRAM
+       inputs; shift mode -0.039 ns fast
+   * - clocks
+     - slew 191 ps on 1 pin; port skew 1.180 ns, 2 registers
+     - slew met (the group fails also on the pending slew row, which has nothing under it); port
+       skew 0.896 ns at slow on ``u_lane2.u_block0.dout[48]``, 2 of 374
+   * - electrical
+     - slew 1.477 ns, 394 pins; 7 pins over 300 fF; fanout 13
+     - slew 1.670 ns on a block SRAM ``A_DIN``, 376 pins; 8 pins over 300 fF; fanout 13 (shift)
+   * - antenna
+     - 1 net
+     - passed
+   * - routing
+     - about 19,400 minimum-area errors and 17 others
+     - passed
+   * - equivalence, crossings
+     - passed
+     - passed
+   * - LVS
+     - passed
+     - passed
+
+The routed repair's removal of its extraction (29685e6) cleared the routing errors, and its antenna
+step (98f67b2) the antenna net. The raised clock buffers cleared the clock-pin slew, and port skew
+fell from 1.18 to 0.90 ns. The SRAM input slew and the setup that the repair leaves are still open:
+the repair judges its new nets by their placement estimate.

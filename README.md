@@ -4,7 +4,7 @@ LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU
 
 ![Routed design: macros in two columns, cells in the spine](doc/images/routed_cells.png)
 
-**Status: not signed off.** The RTL is complete, meets the throughput and latency goals and passes its testbench, coverage and mutants. Release run R3 (RTL commit 781c0b0: one clock gate per block SRAM's part of each output-queue entry, and copies of the head select) was built from a clean clone on the 3,280 x 2,050 um outline, repaired on its routed database and signed off in full: SIGNOFF FAIL. Against R2n, routed setup went from -1.224 to -0.185 ns and hold from -1.720 to -0.111 ns, the gated slot clocks no longer arrive late, the NWell spacing errors at SRAM edges are gone, and LVS, equivalence, gate simulation, crossings, IR drop and power pass. What fails in R3: 91 setup endpoints (SRAM tail read data into the parser and the memory port), a few hold endpoints at SRAM inputs, SRAM input slew on 394 pins, one antenna net, two port registers' skew, one clock pin's slew, and some 97,000 minimum-area errors (routing and DRC) that the routed repair made by extracting parasitics after its route, which drops the router's patches; that step is removed from commit 29685e6. RTL commit 58ddc1f then replaced two ripple increments of the parser by a lookahead (the worst path at global route in R3c); run R4 builds it with the corrected flow, and its figures so far are in `runs/r4_release.rst`. The RTL is not frozen. Records are in `runs/`, and every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is complete, meets the throughput and latency goals and passes its testbench, coverage and mutants. Release run R3 (RTL commit 781c0b0: one clock gate per block SRAM's part of each output-queue entry, and copies of the head select) was built from a clean clone on the 3,280 x 2,050 um outline, repaired on its routed database and signed off in full: SIGNOFF FAIL. Against R2n, routed setup went from -1.224 to -0.185 ns and hold from -1.720 to -0.111 ns, the gated slot clocks no longer arrive late, the NWell spacing errors at SRAM edges are gone, and LVS, equivalence, gate simulation, crossings, IR drop and power pass. What fails in R3: 91 setup endpoints (SRAM tail read data into the parser and the memory port), a few hold endpoints at SRAM inputs, SRAM input slew on 394 pins, one antenna net, two port registers' skew, one clock pin's slew, and some 97,000 minimum-area errors (routing and DRC) that the routed repair made by extracting parasitics after its route, which drops the router's patches; that step is removed from commit 29685e6. RTL commit 58ddc1f then replaced two ripple increments of the parser by a lookahead (the worst path at global route in R3c); run R4 built it with the corrected flow to a final database, on which a partial sign-off (no DRC, IR or power) found LVS, routing, antenna, equivalence and crossings passing, clock-pin slew met, setup -0.476 ns on 40 endpoints, hold -0.054 ns at the fast corner, port skew 0.896 ns and the SRAM input slew still open (`runs/r4_release.rst`). The RTL is not frozen. Records are in `runs/`, and every open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -58,6 +58,7 @@ The test command, run by CI, is `make ci`: the lock, design, bench, coverage and
 |---|---|
 | `make ci` | the CI checks above |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make increment-check` | the equivalence proof of `rtl/lb_increment.v` against + 1, and its failure on the bad copy |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-route`, `flow-finish` | one flow stage each, from the saved database of the stage before |
 | `make signoff` | the whole flow to GDS, then `signoff` on the result |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views`, from the routed database |
@@ -67,12 +68,12 @@ The test command, run by CI, is `make ci`: the lock, design, bench, coverage and
 
 Each stands in `signoff/pending` with its figure from R3 (`runs/r3_release.rst`); R4's figures are in `runs/r4_release.rst`.
 
-- Minimum-area and a few Metal2 width and spacing errors (routing and DRC): R3's routed repair extracted parasitics after its new route, and the extraction drops the router's patches from the wires. The extraction is removed from commit 29685e6; R4 is the first run routed with it gone.
+- Minimum-area and a few Metal2 width and spacing errors (routing and DRC): R3's routed repair extracted parasitics after its new route, and the extraction drops the router's patches from the wires. The extraction is removed from commit 29685e6, and R4's routing check passes; R4's DRC has not been run.
 - Routed setup of -0.185 ns on 91 endpoints (tail SRAM read data into the parser, the memory port's output registers) and hold of -0.111 ns at SRAM data inputs: what the routed repair leaves, since it judges its new nets by their placement estimate.
 - SRAM input slew (394 pins, 1.48 ns on a block SRAM's `A_WEN` against 0.595 ns at slow) and 7 pins over 300 fF: the same estimate misses the routed length of the nets to the SRAM pins.
 - Port skew of two of the 373 port registers (1.18 ns against 0.5 ns at slow on the SRAM capture register `u_lane2.u_block0.dout[57]`) and one clock pin at 191 ps: single late leaves, which the raised clock buffers of R4 address (at global route, R4's SRAM capture registers arrive by 5.38 ns against R3's 6.06).
 - One antenna net (ratio 214.9 against 200) after three rounds of the routed repair's antenna repair; from commit 98f67b2 the routed repair repairs antennas on its new global route too.
 - The shift mode's fanout of 13 on one net.
 - Placed timing of the vertex head (-0.98 ns against -0.36 ns in R4): a register stage between the port and the parser's decode was worked through and dropped, since the launch-to-acceptance loop has no spare cycle at three cycles per triangle (`runs/b0_tree.rst`).
-- The RTL is not frozen: R4, with the lookahead increments, has not been through sign-off yet.
+- The RTL is not frozen: R4, with the lookahead increments, has had only a partial sign-off. Its full sign-off would freeze it at 58ddc1f and fix the outline from R4's routed area (53.7% on the present outline; 53% gives about 3,302 x 2,064 um).
 - The lock's `cells` value misstates the specification (above).
