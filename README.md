@@ -11,7 +11,7 @@ LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU
 | Setup at the slow corner, 7.25 ns | slack >= 0 | -0.185 ns routed (91 of 33,850 endpoints, TNS -3.10 ns; lane 2's tail read data into the parser); -0.310 ns after the tree's repair (R3), met after the tree's repair in R4 | R3 sign-off, R3 and R4 tree databases |
 | Placed timing | slack >= -0.36 ns (5% of the period) | -0.98 ns at global placement and -0.58 ns at detailed placement, from the vertex head register at the west edge; not met (`runs/b0_tree.rst`) | R4 |
 | Hold, fast and slow corners | slack >= 0 | -0.074 ns slow (6 endpoints), -0.111 ns fast (38 endpoints), at SRAM data inputs; -0.041 ns in the shift mode | R3 sign-off |
-| Clock-pin slew at typical | at most 150 ps | 191 ps on 1 of 15,957 pins (327 ps on 13 pins in R2n) | R3 sign-off |
+| Clock-pin slew at typical | at most 150 ps | 191 ps on 1 of 15,957 pins (327 ps on 13 pins in R2n); met in R4 | R3 sign-off, R4 partial sign-off |
 | Recovery and removal of `hresetn` | slack >= 0 | recovery +7.959 ns slow, removal +0.826 ns slow and +0.241 ns fast | R3, own session |
 | `mem_ready` to the output stage | inside 2.33 ns | -0.090 ns at slow (R2n -0.222); `rnd_ready` +0.081 ns | R3, own session |
 | Throughput within strips | at most 3.0 cycles per triangle | 3.000 | bench `test=workload` |
