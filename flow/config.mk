@@ -65,6 +65,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 # P13) against -1.44 ns without it (run P10). Its buffer removal leaves the scan_out buffers alone,
 # since the stitch marks them not to be touched.
 export GPL_TIMING_DRIVEN = 1
+# Slew and capacitance are repaired to margins from placement on. In R4 the estimate read 0.39 ns at
+# lane 1's A_DIN[41] pins and sign-off's extraction 1.67 ns (limit 0.595), since the routed net went
+# 1,587 um round the west column; 376 SRAM input pins were over at slow, and 8 pins over 300 fF.
+# 40% aims the placement repair at 0.357 ns on the SRAM pins, 30% at 210 fF.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 30
 export PLACE_DENSITY = 0.60
 export SCAN_STITCH_TCL ?= $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl

@@ -69,10 +69,38 @@ foreach net [$::eco_block getNets] {
 # Repair without removing buffers, so that the cells of the routed database stay where they are.
 # (Tried with an incremental global route open, the removal of twelve rebuffer cells in chains also
 # drove an edge's usage below zero, GRT-0229, on R2's routed database.)
-repair_design_helper
-repair_timing_helper -setup -sequence "sizeup,swap,buffer,clone" -skip_buffer_removal
-repair_timing_helper -hold
-repair_timing_helper -setup -sequence "sizeup,swap" -skip_buffer_removal
+#
+# The repair judges every net that it changes by its placement estimate, and the new route below
+# then routes every net again. On R4 the two parted widely, so the repair works to margins:
+# - slew and capacitance: the net from place50347 to lane 1's three A_DIN[41] pins read 0.29 ns at
+#   the driver and 0.39 ns at the SRAM pin by the estimate, and 1.17 and 1.67 ns on sign-off's
+#   extraction (limit 0.595), since its route went 1,587 um round the west column; 376 SRAM input
+#   pins were over at slow and 8 pins over 300 fF. With 40% slew margin the repair aims at 0.357 ns
+#   on the SRAM pins, and buffers such nets by their channel.
+# - setup: the repair ended at -0.070 ns by its estimate and sign-off read -0.476 ns, so it aims
+#   at +0.30 ns.
+# - hold: it ended at 0.000 with the flow's 0.05 ns margin and sign-off read -0.054 ns at fast,
+#   at the tail SRAMs' inputs, so it aims at +0.12 ns.
+set eco_design_args {-slew_margin 40 -cap_margin 30 -match_cell_footprint -verbose}
+set eco_setup_margin 0.30
+set eco_hold_margin 0.12
+repair_design {*}$eco_design_args
+# The flow holds scan_mode low, where some of the test logic is constant and its fanout goes
+# unchecked; sign-off's shift mode found a NAND2 with 13 loads (fanout limit 8) in R3 and R4. One
+# more pass with scan_mode free repairs slew, capacitance and fanout in both modes.
+unset_case_analysis [get_ports scan_mode]
+repair_design {*}$eco_design_args
+set_case_analysis 0 [get_ports scan_mode]
+set eco_timing_args [list -match_cell_footprint -repair_tns 100 -verbose]
+repair_timing {*}$eco_timing_args -setup -setup_margin $eco_setup_margin \
+    -sequence "sizeup,swap,buffer,clone" -skip_buffer_removal
+repair_timing {*}$eco_timing_args -hold -hold_margin $eco_hold_margin -setup_margin 0.0
+repair_timing {*}$eco_timing_args -setup -setup_margin $eco_setup_margin \
+    -sequence "sizeup,swap" -skip_buffer_removal
+puts "routed repair, by the estimate of changed nets:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Cells that the repair left as they were are locked while the new and resized ones are legalised,
 # except those that a new or resized cell now overlaps, which may make room for it. With every
