@@ -208,12 +208,20 @@ pin_access
 # after 30 rounds (670 with a free placement). It gets 100 rounds here, and what overflow is left
 # goes to the detailed router, whose violation count then decides whether the repaired database
 # is used (see runs/index.rst).
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 100 -allow_congestion -verbose
+set route_args_global [list -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+    -congestion_iterations 100 -allow_congestion -verbose]
+global_route {*}$route_args_global
 # Antennas are repaired on the new global route, as the flow's global routing step does: the layer
 # jumpers of the first route go with its wires. Without this step, R3's routed repair met 521
 # antenna nets after its detailed route, and each repair round then took a detailed route more.
 # Five rounds, the flow's default for MAX_REPAIR_ANTENNAS_ITER_GRT.
-repair_antennas -iterations 5
+# With overflow left in the new route, the antenna repair's own reroute stops at GRT-0232 (R5, 63
+# edges over at lane 1's first channel), which would end the stage; the design is then routed
+# globally again and its antennas are left to the rounds after the detailed route.
+if {[catch {repair_antennas -iterations 5} message]} {
+    utl::warn FLW 945 "routed repair: antenna repair on the new global route stopped ($message); routed globally again without it"
+    global_route {*}$route_args_global
+}
 check_placement -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 detailed_route {*}$route_args
