@@ -293,14 +293,14 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - R3: release run with split slot clock gates, copies of the head select and the routed repair
    * - R4
      - 58ddc1f
-     - clean clone to the final database (routed repair at 29685e6), then a partial ``signoff``
-       (no DRC)
+     - clean clone to the final database (routed repair at 29685e6), then ``signoff`` in full
+       (``--record``)
      - met after the tree; -1.037 at global route; -1.118 routed before the repair; -0.476 at
        sign-off
      - -67.6; -27.8; -3.28
      - -0.277 at global route; -0.236 before the repair; -0.054 fast at sign-off, met at slow
      - 0 at global route and in the repair's new route
-     - 0 (router); sign-off routing passed; DRC not run
+     - 0 (router); sign-off routing, antenna and DRC clean
      - 102,770 routed without fillers
      - 53.7% routed
      - R4: the lookahead increments and the raised clock buffers

@@ -80,13 +80,12 @@ touched. Its new global route ended with no overflow at 21.24%, and the antenna 
 and none. The final database holds 102,770 cells without the 251,510 fillers (2,596 hold buffers,
 12,025 repair buffers, 6,690 clock-tree cells, 1,193 antenna cells; ``scripts/cell_kinds.tcl``), and
 the own floorplan check reads 53.7% utilization (cells 1,990,457 um2 and macros 1,503,233 um2 over
-6,502,300 um2). At 53% that area takes a die of about 3,302 x 2,064 um at 1.6:1.
+6,502,300 um2). At 53% that area takes a die of about 3,300 x 2,062 um at 1.6:1 (core 3,260 x 2,022 um).
 
 Partial sign-off
 ----------------
 
-There was no time in this session for R4's full sign-off, whose DRC alone took 74 minutes in R3.
-The groups below were run on R4's final database in the clone at commit 29685e6
+The groups below were first run on R4's final database in the clone at commit 29685e6
 (``signoff run signoff/lobster_bin.toml --only slack,clocks,electrical,antenna,routing,lvs,equiv,crossings
 -j 8``), whose verdict was::
 
@@ -133,3 +132,57 @@ The routed repair's removal of its extraction (29685e6) cleared the routing erro
 step (98f67b2) the antenna net. The raised clock buffers cleared the clock-pin slew, and port skew
 fell from 1.18 to 0.90 ns. The SRAM input slew and the setup that the repair leaves are still open:
 the repair judges its new nets by their placement estimate.
+
+Full sign-off
+-------------
+
+``signoff run signoff/lobster_bin.toml -j 8 --out build/signoff/full --record`` was then run on
+R4's final database from the project's checkout at commit 85173dd, whose flow files differ from
+29685e6 only in settings that act before the final database, with the pending rows of R3. A first
+attempt lost its verdict when its output pipe closed after DRC; the second ran to the end (DRC
+3,988 s)::
+
+    SIGNOFF FAIL lobster_bin (not signed off): 23 passed; failed: routing, antenna, drc, clocks;
+    open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Routing, antenna and DRC fail only on R3's pending rows, under which nothing fails any more: R4's
+DRC has no error in any rule checked (the density rules are not checked), its routing check and
+its antenna check pass. ``runs/signoff.csv`` holds this run's figures. The misses:
+
+- setup -0.476 ns at slow on 40 of 33,850 endpoints (TNS -3.28 ns), ``u_walker.request_lanes[0]``
+  to ``u_lane1.stage7_valid``;
+- hold -0.022 ns at typical (1 endpoint), -0.054 ns at fast (26 endpoints, ``u_alloc.lane_block[15]``
+  to lane 0's tail SRAM ``A_DIN[20]``), -0.039 ns at fast in the shift mode (8 endpoints);
+- port skew 0.896 ns at slow (0.591 ns at typical) on ``u_lane2.u_block0.dout[48]``, against 0.5;
+- slew on 376 SRAM input pins at slow (1.670 ns on lane 1's ``u_block2`` ``A_DIN[41]``, against
+  0.595), 8 pins over 300 fF, and fanout 13 on ``_158218_/Y`` in the shift mode.
+
+Passing: LVS, equivalence, gate simulation, crossings, structure, placement, grid, IR drop, power
+(137.6 mW), coverage, mutants, constraints and corners. signoff/pending now holds R4's rows.
+
+The own checks on R4's final database (run by hand with the commands of ``make own-checks``, since
+the checkout's flow settings were newer than R4's database): floorplan check 7 of 7 (utilization
+53.7%), port registers (mem 164.1 um, rnd 132.8 um, vtx 115.0 um, north edge 224.9 um), scan flush
+(8 chains, 4,454 shift cycles), clock report::
+
+    clock sinks     corner  count    min_ns   mean_ns    max_ns  skew_ns
+    clk   registers slow   15527     3.577     3.856     4.708    1.131
+    clk   registers fast   15527     1.629     1.744     2.198    0.569
+    clk   sram      slow      20     3.677     3.967     4.219    0.542
+    clk   sram      fast      20     1.660     1.793     1.930    0.271
+    hclk  registers slow     430     1.153     1.160     1.166    0.013
+
+Why the SRAM input slew stays
+-----------------------------
+
+An own session on R4's final database with sign-off's slow extraction against the placement
+estimate, on the worst pin: the net from ``place50347`` (``sg13g2_buf_2``, at 575, 558 um) to lane
+1's three ``A_DIN[41]`` pins (block0 at y 632, block1 at 522, block2 at 270 um) reads 0.29 ns at the
+driver and 0.39 ns at block2's pin by the estimate, and 1.17 and 1.67 ns extracted (317 fF of net
+capacitance). Its route in the DEF is 1,587 um long (678 um Metal3, 444 Metal5, 377 Metal2, 87
+Metal4): from lane 1's first channel it runs west to x = 4.8 um, down the die's margin outside the
+core and back east through the second channel, because the spine's edge between the two channels
+is full. The routed repair's ``repair_design`` saw the violation on the extracted net but rebuffers
+by the estimate, which finds nothing to do. Commit 85173dd therefore repairs slew to a 40% margin
+and capacitance to 30% from placement on, and the routed repair to setup +0.30 ns and hold
++0.12 ns (runs R5 and R6).

@@ -4,26 +4,26 @@ LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU
 
 ![Routed design: macros in two columns, cells in the spine](doc/images/routed_cells.png)
 
-**Status: not signed off.** The RTL is complete, meets the throughput and latency goals and passes its testbench, coverage and mutants. Release run R3 (RTL commit 781c0b0: one clock gate per block SRAM's part of each output-queue entry, and copies of the head select) was built from a clean clone on the 3,280 x 2,050 um outline, repaired on its routed database and signed off in full: SIGNOFF FAIL. Against R2n, routed setup went from -1.224 to -0.185 ns and hold from -1.720 to -0.111 ns, the gated slot clocks no longer arrive late, the NWell spacing errors at SRAM edges are gone, and LVS, equivalence, gate simulation, crossings, IR drop and power pass. What fails in R3: 91 setup endpoints (SRAM tail read data into the parser and the memory port), a few hold endpoints at SRAM inputs, SRAM input slew on 394 pins, one antenna net, two port registers' skew, one clock pin's slew, and some 97,000 minimum-area errors (routing and DRC) that the routed repair made by extracting parasitics after its route, which drops the router's patches; that step is removed from commit 29685e6. RTL commit 58ddc1f then replaced two ripple increments of the parser by a lookahead (the worst path at global route in R3c); run R4 built it with the corrected flow to a final database, on which a partial sign-off (no DRC, IR or power) found LVS, routing, antenna, equivalence and crossings passing, clock-pin slew met, setup -0.476 ns on 40 endpoints, hold -0.054 ns at the fast corner, port skew 0.896 ns and the SRAM input slew still open (`runs/r4_release.rst`). The RTL is not frozen. Records are in `runs/`, and every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is complete, meets the throughput and latency goals, passes its testbench, coverage and mutants, and is **frozen at commit 58ddc1f**; later RTL changes need a reason from a report, a review finding or a failing test. Release run R4 (that RTL, built from a clean clone on the 3,280 x 2,050 um outline, repaired on its routed database at commit 29685e6) was signed off in full: SIGNOFF FAIL, with 23 groups passed. DRC (every rule checked, density not checked), LVS, routing, antenna, equivalence, gate simulation, crossings, IR drop and power pass; the groups that fail besides slack, clocks and electrical fail only on rows of `signoff/pending` that R3 needed and R4 no longer does (removed since). What stays open in R4: setup -0.476 ns on 40 endpoints, hold -0.054 ns at the fast corner on 26 endpoints at SRAM inputs, the port skew of one SRAM capture register, slew at 376 SRAM input pins, 8 pins over 300 fF and one fanout of 13 in the shift mode (`runs/r4_release.rst`). The slew comes from routes that run round the west macro column where the repair's estimate sees a short net; the flow from commit 85173dd repairs to margins against that. Records are in `runs/`, and every open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 7.25 ns | slack >= 0 | -0.185 ns routed (91 of 33,850 endpoints, TNS -3.10 ns; lane 2's tail read data into the parser); -0.310 ns after the tree's repair (R3), met after the tree's repair in R4 | R3 sign-off, R3 and R4 tree databases |
+| Setup at the slow corner, 7.25 ns | slack >= 0 | -0.476 ns routed (40 of 33,850 endpoints, TNS -3.28 ns; `u_walker.request_lanes[0]` to `u_lane1.stage7_valid`); met after the tree's repair; -1.118 ns on the routed database before the routed repair | R4 sign-off, R4 tree database |
 | Placed timing | slack >= -0.36 ns (5% of the period) | -0.98 ns at global placement and -0.58 ns at detailed placement, from the vertex head register at the west edge; not met (`runs/b0_tree.rst`) | R4 |
-| Hold, fast and slow corners | slack >= 0 | -0.074 ns slow (6 endpoints), -0.111 ns fast (38 endpoints), at SRAM data inputs; -0.041 ns in the shift mode | R3 sign-off |
-| Clock-pin slew at typical | at most 150 ps | 191 ps on 1 of 15,957 pins (327 ps on 13 pins in R2n); met in R4 | R3 sign-off, R4 partial sign-off |
+| Hold, fast and slow corners | slack >= 0 | met at slow; -0.022 ns typical (1 endpoint), -0.054 ns fast (26 endpoints) at tail SRAM inputs; -0.039 ns fast in the shift mode | R4 sign-off |
+| Clock-pin slew at typical | at most 150 ps | met | R4 sign-off |
 | Recovery and removal of `hresetn` | slack >= 0 | recovery +7.959 ns slow, removal +0.826 ns slow and +0.241 ns fast | R3, own session |
 | `mem_ready` to the output stage | inside 2.33 ns | -0.090 ns at slow (R2n -0.222); `rnd_ready` +0.081 ns | R3, own session |
 | Throughput within strips | at most 3.0 cycles per triangle | 3.000 | bench `test=workload` |
 | Completing vertex to block buffer | at most 12 cycles | 6 (off-screen vertex 1) | bench, all runs |
-| Cells | about 32,000 | 67,862 mapped at commit 781c0b0, 1,857 buffers aside; 103,347 routed cells without fillers (40,725 logic, 15,957 flip-flops, 17,305 ties) | `scripts/unit_cells.sh`, `scripts/cell_kinds.tcl` on R3 |
-| SRAM macros | 16 | 16 | R3 |
-| Utilization (cells and macros over the core) | 53% | 53.9% routed (3,505,645 um2 over 6,502,300 um2) | R3, own floorplan check |
-| Outline | 1.6:1, long side east-west | 3,280 x 2,050 um die, core inset 20 um; 53% gives a die of about 3,308 x 2,067 um at R3's area | R3 |
-| Static IR drop | 3% per rail | 0.54% VDD, 0.42% VSS at 137.9 mW (typical, workload) | R3 sign-off |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | R3 sign-off |
-| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20; the two survivors are argued equivalent in `tb/equivalent_mutants.rst` | R3 sign-off |
-| DRC, LVS | clean | LVS clean; DRC 67,384 M2.d, 8,432 M3.d and 2,862 M4.d minimum-area errors from the patches that the routed repair's extraction dropped, and 8 M2.a and 13 M2.b (Metal2 width and spacing) not yet traced; NW.b1 gone | R3 sign-off |
+| Cells | about 32,000 | 67,862 mapped at commit 781c0b0, 1,857 buffers aside (the RTL of 58ddc1f differs by the two lookahead increments); 102,770 routed cells without fillers | `scripts/unit_cells.sh` on 781c0b0, `scripts/cell_kinds.tcl` on R4 |
+| SRAM macros | 16 | 16 | R4 |
+| Utilization (cells and macros over the core) | 53% | 53.7% routed (3,493,690 um2 over 6,502,300 um2) | R4, own floorplan check |
+| Outline | 1.6:1, long side east-west | 3,280 x 2,050 um die, core inset 20 um; at 53% R4's routed area gives a die of about 3,300 x 2,062 um (core 3,260 x 2,022 um, 6.59 mm2), the outline to lock at RTL freeze | R4 |
+| Static IR drop | 3% per rail | 0.444% VDD, 0.437% VSS at 137.6 mW (typical, workload) | R4 sign-off |
+| Coverage | 90% of lines and branches | 99.8% lines (1,222 of 1,224), 99.6% branches (513 of 515) | R4 sign-off |
+| Mutants | 85% of all, 70% in control | all 30 of 30 (1 more proved equivalent by the tool, 1 set aside by rule); control 19 of 20, the survivor argued equivalent in `tb/equivalent_mutants.rst` | R4 sign-off |
+| DRC, LVS | clean | clean (DRC in 3,988 s; density rules not checked) | R4 sign-off |
 
 The design is flat, so the flat timing across levels that the requirements ask of a hierarchy has nothing to judge.
 
@@ -66,14 +66,12 @@ The test command, run by CI, is `make ci`: the lock, design, bench, coverage and
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure from R3 (`runs/r3_release.rst`); R4's figures are in `runs/r4_release.rst`.
+Each stands in `signoff/pending` with its figure from R4's full sign-off (`runs/r4_release.rst`).
 
-- Minimum-area and a few Metal2 width and spacing errors (routing and DRC): R3's routed repair extracted parasitics after its new route, and the extraction drops the router's patches from the wires. The extraction is removed from commit 29685e6, and R4's routing check passes; R4's DRC has not been run.
-- Routed setup of -0.185 ns on 91 endpoints (tail SRAM read data into the parser, the memory port's output registers) and hold of -0.111 ns at SRAM data inputs: what the routed repair leaves, since it judges its new nets by their placement estimate.
-- SRAM input slew (394 pins, 1.48 ns on a block SRAM's `A_WEN` against 0.595 ns at slow) and 7 pins over 300 fF: the same estimate misses the routed length of the nets to the SRAM pins.
-- Port skew of two of the 373 port registers (1.18 ns against 0.5 ns at slow on the SRAM capture register `u_lane2.u_block0.dout[57]`) and one clock pin at 191 ps: single late leaves, which the raised clock buffers of R4 address (at global route, R4's SRAM capture registers arrive by 5.38 ns against R3's 6.06).
-- One antenna net (ratio 214.9 against 200) after three rounds of the routed repair's antenna repair; from commit 98f67b2 the routed repair repairs antennas on its new global route too.
-- The shift mode's fanout of 13 on one net.
+- Routed setup of -0.476 ns on 40 endpoints (walker to lane 1's stage 7) and hold of -0.054 ns at the fast corner on 26 endpoints at tail SRAM inputs (-0.039 ns in the shift mode): what the routed repair leaves, since it judges its new nets by their placement estimate and then routes every net again.
+- Slew at 376 SRAM input pins (1.670 ns on lane 1's block SRAM `A_DIN[41]` against 0.595 ns at slow) and 8 pins over 300 fF: routes that run round the west macro column, 1,587 um for the worst net, where the estimate sees 0.39 ns. From commit 85173dd the flow repairs slew to a 40% margin and capacitance to 30%.
+- The shift mode's fanout of 13 on one NAND2 of the test logic, which the flow's `scan_mode = 0` leaves constant; from commit 85173dd the routed repair has a pass with `scan_mode` free.
+- Port skew of one SRAM capture register (0.896 ns against 0.5 ns at slow on `u_lane2.u_block0.dout[48]`, 2 of 374 port registers): a late leaf of the tree.
 - Placed timing of the vertex head (-0.98 ns against -0.36 ns in R4): a register stage between the port and the parser's decode was worked through and dropped, since the launch-to-acceptance loop has no spare cycle at three cycles per triangle (`runs/b0_tree.rst`).
-- The RTL is not frozen: R4, with the lookahead increments, has had only a partial sign-off. Its full sign-off would freeze it at 58ddc1f and fix the outline from R4's routed area (53.7% on the present outline; 53% gives about 3,302 x 2,064 um).
+- The outline of about 3,300 x 2,062 um that 53% gives at R4's routed area is reported, not yet built: the runs keep the 3,280 x 2,050 um outline (53.7%).
 - The lock's `cells` value misstates the specification (above).
