@@ -12,8 +12,8 @@ LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU
 | Placed timing | slack >= -0.36 ns (5% of the period) | -0.98 ns at global placement and -0.58 ns at detailed placement, from the vertex head register at the west edge; not met (`runs/b0_tree.rst`) | R4 |
 | Hold, fast and slow corners | slack >= 0 | met at slow; -0.022 ns typical (1 endpoint), -0.054 ns fast (26 endpoints) at tail SRAM inputs; -0.039 ns fast in the shift mode | R4 sign-off |
 | Clock-pin slew at typical | at most 150 ps | met | R4 sign-off |
-| Recovery and removal of `hresetn` | slack >= 0 | recovery +7.959 ns slow, removal +0.826 ns slow and +0.241 ns fast | R3, own session |
-| `mem_ready` to the output stage | inside 2.33 ns | -0.090 ns at slow (R2n -0.222); `rnd_ready` +0.081 ns | R3, own session |
+| Recovery and removal of `hresetn` | slack >= 0 | recovery +7.438 ns slow, removal +0.766 ns slow and +0.216 ns fast | R4, own session on sign-off's parasitics |
+| `mem_ready` to the output stage | inside 2.33 ns | -0.085 ns at slow (R3 -0.090, R2n -0.222); `rnd_ready` +0.829 ns | R4, own session on sign-off's parasitics |
 | Throughput within strips | at most 3.0 cycles per triangle | 3.000 | bench `test=workload` |
 | Completing vertex to block buffer | at most 12 cycles | 6 (off-screen vertex 1) | bench, all runs |
 | Cells | about 32,000 | 67,862 mapped at commit 781c0b0, 1,857 buffers aside (the RTL of 58ddc1f differs by the two lookahead increments); 102,770 routed cells without fillers | `scripts/unit_cells.sh` on 781c0b0, `scripts/cell_kinds.tcl` on R4 |
