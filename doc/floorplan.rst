@@ -27,7 +27,7 @@ planned area (see the README), so the height was raised to 1,950 um for the full
 R1, whose routed cells and macros (3.438 mm\ :sup:`2`) filled 58.6% of that core. From run R2 the
 height is 2,050 um, where the same area fills 52.8%. The routed cells and macros of R3 fill 53.9% of it
 (3,505,645 um\ :sup:`2`) and those of R4 53.7% (3,493,690 um\ :sup:`2`; 53% would take a die of about
-3,300 x 2,062 um). The outline is fixed at RTL freeze from the
+3,300 x 2,062 um), and those of R6, with the slew and capacitance margins, 54.5% (3,546,171 um\ :sup:`2`; about 3,324 x 2,077 um at 53%). The outline is fixed at RTL freeze from the
 cell area of the final routed database.
 
 .. list-table::

@@ -304,3 +304,29 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 102,770 routed without fillers
      - 53.7% routed
      - R4: the lookahead increments and the raised clock buffers
+   * - R5
+     - 58ddc1f
+     - R4's routed database, routed repair with margins (85173dd); stopped at GRT-0232 in the
+       antenna repair on its new global route; again with f3ea22d (R5b) stopped at DRT-0352 in an
+       antenna round
+     - -1.118 routed before the repair; -0.035 by the repair's estimate
+     - -27.8
+     - +0.120 by the repair's estimate
+     - 63 (R5b 65) in the repair's new route, at lane 1's first channel
+     - 0 (router, R5b before its antenna round)
+     - 3,692 new or resized cells
+     - not measured
+     - R5 and R6: repair to margins
+   * - R6
+     - 58ddc1f
+     - clean clone of 85173dd to the final database (routed repair at f3ea22d), then ``signoff``
+       in full (``--record``)
+     - -0.98 at global placement; -0.24 at detailed placement; -0.837 at global route; -1.148
+       routed before the repair; -0.981 at sign-off
+     - -83.5 at global route; -38.5 before the repair; -15.81 at sign-off
+     - -0.594 at global route; -0.234 before the repair; met at sign-off (+0.022 fast)
+     - 0 at global route and in the repair's new route
+     - 0 (router); sign-off DRC, routing and antenna clean
+     - 106,025 routed without fillers
+     - 54.5% routed
+     - R5 and R6: repair to margins

@@ -2,28 +2,30 @@
 
 LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU on IHP SG13G2. It takes triangle strips on a 64-bit vertex stream, stores the vertices in the parameter buffer, and appends a pointer to every triangle to the list of each 32x32-pixel tile that it may cover, through four append lanes with 16 SRAM macros. Lists leave on a 128-bit burst write port, tile heads go to the renderer at the end of each list, and the registers sit behind AHB-Lite. The block is one flat level, `lobster_bin`, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed design: macros in two columns, cells in the spine](doc/images/routed_cells.png)
+![Routed design of run R6: macros in two columns, cells in the spine](doc/images/routed_cells.png)
 
-**Status: not signed off.** The RTL is complete, meets the throughput and latency goals, passes its testbench, coverage and mutants, and is **frozen at commit 58ddc1f**; later RTL changes need a reason from a report, a review finding or a failing test. Release run R4 (that RTL, built from a clean clone on the 3,280 x 2,050 um outline, repaired on its routed database at commit 29685e6) was signed off in full: SIGNOFF FAIL, with 23 groups passed. DRC (every rule checked, density not checked), LVS, routing, antenna, equivalence, gate simulation, crossings, IR drop and power pass; the groups that fail besides slack, clocks and electrical fail only on rows of `signoff/pending` that R3 needed and R4 no longer does (removed since). What stays open in R4: setup -0.476 ns on 40 endpoints, hold -0.054 ns at the fast corner on 26 endpoints at SRAM inputs, the port skew of one SRAM capture register, slew at 376 SRAM input pins, 8 pins over 300 fF and one fanout of 13 in the shift mode (`runs/r4_release.rst`). The slew comes from routes that run round the west macro column where the repair's estimate sees a short net; the flow from commit 85173dd repairs to margins against that. Records are in `runs/`, and every open item stands in `signoff/pending` with its figure.
+The congestion map of R6 at global route is `doc/images/congestion_r6.png` (drawn by the flow, scaled by `scripts/layout_picture.py`).
+
+**Status: not signed off.** The RTL is complete, meets the throughput and latency goals, passes its testbench, coverage and mutants, and is **frozen at commit 58ddc1f**; later RTL changes need a reason from a report, a review finding or a failing test. The latest release run, R6, is a clean clone of the flow at commit 85173dd (routed repair at f3ea22d) on the 3,280 x 2,050 um outline, signed off in full: SIGNOFF FAIL, 26 groups passed, failed slack, clocks and electrical. DRC (every rule checked; density not checked), LVS, routing, antenna, hold in every mode and corner, equivalence, gate simulation, crossings, IR drop and power pass. Open in R6: setup -0.981 ns on 30 endpoints (lane 1's tail read data into its block SRAM's bit mask), slew at 124 SRAM input pins and 16 pins over 300 fF, one clock pin at 247 ps, and the port skew of two SRAM capture registers (`runs/r6_margins.rst`). The run before, R4 (same RTL, flow without margins), had setup -0.476 ns but hold, fanout and three times the slew misses (`runs/r4_release.rst`). Records are in `runs/`, and every open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 7.25 ns | slack >= 0 | -0.476 ns routed (40 of 33,850 endpoints, TNS -3.28 ns; `u_walker.request_lanes[0]` to `u_lane1.stage7_valid`); met after the tree's repair; -1.118 ns on the routed database before the routed repair | R4 sign-off, R4 tree database |
-| Placed timing | slack >= -0.36 ns (5% of the period) | -0.98 ns at global placement and -0.58 ns at detailed placement, from the vertex head register at the west edge; not met (`runs/b0_tree.rst`) | R4 |
-| Hold, fast and slow corners | slack >= 0 | met at slow; -0.022 ns typical (1 endpoint), -0.054 ns fast (26 endpoints) at tail SRAM inputs; -0.039 ns fast in the shift mode | R4 sign-off |
-| Clock-pin slew at typical | at most 150 ps | met | R4 sign-off |
+| Setup at the slow corner, 7.25 ns | slack >= 0 | -0.981 ns routed (30 of 33,850 endpoints, TNS -15.81 ns; `u_lane1.u_tail.rd_data[0]` to `u_lane1.u_block1` `A_BM[46]`); R4: -0.476 ns on 40 endpoints | R6 sign-off, R4 sign-off |
+| Placed timing | slack >= -0.36 ns (5% of the period) | -0.24 ns at detailed placement (met), -0.98 ns at global placement; R4: -0.58 and -0.98 ns | R6, R4 |
+| Hold, fast and slow corners | slack >= 0 | met in both modes at every corner (+0.022 ns fast); R4: -0.054 ns fast | R6 sign-off |
+| Clock-pin slew at typical | at most 150 ps | 247 ps on 1 of 15,957 pins (`u_lane3.oq_after_part[17]`); met in R4 | R6 sign-off |
 | Recovery and removal of `hresetn` | slack >= 0 | recovery +7.438 ns slow, removal +0.766 ns slow and +0.216 ns fast | R4, own session on sign-off's parasitics |
 | `mem_ready` to the output stage | inside 2.33 ns | -0.085 ns at slow (R3 -0.090, R2n -0.222); `rnd_ready` +0.829 ns | R4, own session on sign-off's parasitics |
 | Throughput within strips | at most 3.0 cycles per triangle | 3.000 | bench `test=workload` |
 | Completing vertex to block buffer | at most 12 cycles | 6 (off-screen vertex 1) | bench, all runs |
-| Cells | about 32,000 | 67,862 mapped at commit 781c0b0, 1,857 buffers aside (the RTL of 58ddc1f differs by the two lookahead increments); 102,770 routed cells without fillers | `scripts/unit_cells.sh` on 781c0b0, `scripts/cell_kinds.tcl` on R4 |
-| SRAM macros | 16 | 16 | R4 |
-| Utilization (cells and macros over the core) | 53% | 53.7% routed (3,493,690 um2 over 6,502,300 um2) | R4, own floorplan check |
-| Outline | 1.6:1, long side east-west | 3,280 x 2,050 um die, core inset 20 um; at 53% R4's routed area gives a die of about 3,300 x 2,062 um (core 3,260 x 2,022 um, 6.59 mm2), the outline to lock at RTL freeze | R4 |
-| Static IR drop | 3% per rail | 0.444% VDD, 0.437% VSS at 137.6 mW (typical, workload) | R4 sign-off |
-| Coverage | 90% of lines and branches | 99.8% lines (1,222 of 1,224), 99.6% branches (513 of 515) | R4 sign-off |
+| Cells | about 32,000 | 67,862 mapped at commit 781c0b0, 1,857 buffers aside (the RTL of 58ddc1f differs by the two lookahead increments); 106,025 routed cells without fillers (40,800 logic, 15,957 flip-flops, 17,305 ties, 12,440 repair and 5,312 hold buffers, 6,674 clock-tree cells) | `scripts/unit_cells.sh` on 781c0b0, `scripts/cell_kinds.tcl` on R6 |
+| SRAM macros | 16 | 16 | R6 |
+| Utilization (cells and macros over the core) | 53% | 54.5% routed (3,546,171 um2 over 6,502,300 um2); R4 53.7% | R6, own floorplan check |
+| Outline | 1.6:1, long side east-west | 3,280 x 2,050 um die, core inset 20 um; at 53%, R6's routed area gives a die of about 3,324 x 2,077 um (R4's about 3,300 x 2,062 um) | R6, R4 |
+| Static IR drop | 3% per rail | 0.369% VDD, 0.350% VSS at 137.2 mW (typical, workload) | R6 sign-off |
+| Coverage | 90% of lines and branches | 99.8% lines (1,222 of 1,224), 99.6% branches (513 of 515) | R4 and R6 sign-off |
 | Mutants | 85% of all, 70% in control | all 30 of 30 (1 more proved equivalent by the tool, 1 set aside by rule); control 19 of 20, the survivor argued equivalent in `tb/equivalent_mutants.rst` | R4 sign-off |
-| DRC, LVS | clean | clean (DRC in 3,988 s; density rules not checked) | R4 sign-off |
+| DRC, LVS | clean | clean (DRC in 4,068 s; density rules not checked) | R6 sign-off (R4 also clean) |
 
 The design is flat, so the flat timing across levels that the requirements ask of a hierarchy has nothing to judge.
 
@@ -66,12 +68,11 @@ The test command, run by CI, is `make ci`: the lock, design, bench, coverage and
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure from R4's full sign-off (`runs/r4_release.rst`).
+Each stands in `signoff/pending` with its figure from R6's full sign-off (`runs/r6_margins.rst`).
 
-- Routed setup of -0.476 ns on 40 endpoints (walker to lane 1's stage 7) and hold of -0.054 ns at the fast corner on 26 endpoints at tail SRAM inputs (-0.039 ns in the shift mode): what the routed repair leaves, since it judges its new nets by their placement estimate and then routes every net again.
-- Slew at 376 SRAM input pins (1.670 ns on lane 1's block SRAM `A_DIN[41]` against 0.595 ns at slow) and 8 pins over 300 fF: routes that run round the west macro column, 1,587 um for the worst net, where the estimate sees 0.39 ns. From commit 85173dd the flow repairs slew to a 40% margin and capacitance to 30%.
-- The shift mode's fanout of 13 on one NAND2 of the test logic, which the flow's `scan_mode = 0` leaves constant; from commit 85173dd the routed repair has a pass with `scan_mode` free.
-- Port skew of one SRAM capture register (0.896 ns against 0.5 ns at slow on `u_lane2.u_block0.dout[48]`, 2 of 374 port registers): a late leaf of the tree.
-- Placed timing of the vertex head (-0.98 ns against -0.36 ns in R4): a register stage between the port and the parser's decode was worked through and dropped, since the launch-to-acceptance loop has no spare cycle at three cycles per triangle (`runs/b0_tree.rst`).
-- The outline of about 3,300 x 2,062 um that 53% gives at R4's routed area is reported, not yet built: the runs keep the 3,280 x 2,050 um outline (53.7%).
+- Routed setup of -0.981 ns on 30 endpoints (lane 1's tail read data into its block SRAMs' bit mask): the routed repair met -0.054 ns by its estimate of the nets that it changed, then routed every net again. Next: a second repair round on the extracted parasitics of the repaired database, or a new route of only the touched nets.
+- Slew at 124 SRAM input pins (1.110 ns on lane 1's block SRAM `A_DIN[35]` against 0.595 ns at slow) and 16 pins over 300 fF: routes that run round the west macro column, 1,587 um for R4's worst net, where the estimate sees a short net. The margins of commit 85173dd took the slew misses from 376 to 124 pins; the floorplan's spine edge between lane 1's channels was not changed.
+- One clock pin at 247 ps (typical) and the port skew of two SRAM capture registers (0.728 ns against 0.5 ns at slow on `u_lane0.u_block2.dout[4]`): late leaves of the tree.
+- Placed timing at global placement (-0.98 ns, from the vertex head register at the west edge); at detailed placement R6 meets the target (-0.24 ns). A register stage between the port and the parser's decode was worked through and dropped, since the launch-to-acceptance loop has no spare cycle at three cycles per triangle (`runs/b0_tree.rst`).
+- The outline that 53% gives (about 3,324 x 2,077 um at R6's area) is reported, not yet built: the runs keep the 3,280 x 2,050 um outline.
 - The lock's `cells` value misstates the specification (above).
