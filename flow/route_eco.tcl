@@ -8,6 +8,15 @@
 # - R2 to R6: every signal wire taken out and the design routed again. The repair judged its nets
 #   by their placement estimate and the new route changed every net, so the two parted: R6's repair
 #   ended at -0.054 ns by its estimate and sign-off read -0.981 ns.
+# - R7 and R8: rounds as below, but a net of a resized cell kept its placement estimate for the rest
+#   of the round. Measured on R8's final database against sign-off's extraction, the estimate is
+#   right on average (extracted/estimated wire capacitance 1.02 over 1,663 sampled nets, median
+#   1.09) but not on nets that the router took round a detour: the net that _222692_ (a22oi_1)
+#   drives on R8's worst path reads 98.6 fF extracted and 39.3 fF estimated. Resizing a cell on it
+#   swapped the first for the second, so the repair judged the path met (+0.053 ns) and sign-off
+#   read -0.2235 ns. Now each pass of the repair is followed by a re-annotation: every net whose
+#   pins are those of the last extraction takes its extracted parasitics again, and only nets with
+#   new or changed pins are estimated.
 set ::eco_block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(LB_SDC_FILE)
@@ -26,16 +35,80 @@ proc eco_parasitics {stage} {
     set source [open $::env(LB_EXTRACT_SPEF)]
     set text [read $source]
     close $source
+    # the extraction by net, for the re-annotation after each repair pass
+    set start [string first "\n*D_NET " $text]
+    if {$start < 0} {
+        utl::error FLW 950 "routed repair: no net in the extraction of $stage"
+    }
+    set ::eco_spef_header [string range $text 0 $start]
+    array unset names
+    foreach {- index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $::eco_spef_header] {
+        set names($index) $name
+    }
+    set ::eco_spef_nets [dict create]
+    set position [expr {$start + 1}]
+    while {$position >= 0} {
+        set next [string first "\n*D_NET " $text $position]
+        set chunk [string range $text $position [expr {$next < 0 ? "end" : $next}]]
+        if {![regexp {^\*D_NET \*(\d+) } $chunk -> index] || ![info exists names($index)]} {
+            utl::error FLW 951 "routed repair: unparsed net in the extraction of $stage"
+        }
+        dict set ::eco_spef_nets [eco_key $names($index)] $chunk
+        set position [expr {$next < 0 ? -1 : $next + 1}]
+    }
+    eco_read_spef [dict values $::eco_spef_nets]
+    file delete $::env(LB_EXTRACT_ODB) $::env(LB_EXTRACT_SPEF)
+    eco_report "extracted, $stage"
+}
+
+# A net's name without escapes: the extraction writes u_alloc\.advanced\[10\] for the database's
+# u_alloc.advanced\[10\].
+proc eco_key {name} {
+    string map {\\ {}} $name
+}
+
+# reads the given nets of the last extraction, capacitance scaled for each corner as sign-off scales it
+proc eco_read_spef {chunks} {
+    set body [join $chunks ""]
     foreach {corner scale} {slow 1.12 fast 0.88} {
-        set scaled $::env(RESULTS_DIR)/5_2_eco_${stage}_$corner.spef
+        set scaled $::env(RESULTS_DIR)/5_2_eco_$corner.spef
         set target [open $scaled w]
-        puts -nonewline $target [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        puts -nonewline $target [regsub {\*C_UNIT 1 PF} $::eco_spef_header "*C_UNIT $scale PF"]
+        puts -nonewline $target $body
         close $target
         read_spef -corner $corner $scaled
         file delete $scaled
     }
-    file delete $::env(LB_EXTRACT_ODB) $::env(LB_EXTRACT_SPEF)
-    eco_report "extracted, $stage"
+}
+
+# After a repair pass: the nets whose pins are those of the last extraction take its parasitics again
+# (a resized cell keeps its name and pin names, so the nets of cells resized in place are among them),
+# and nets with new or changed pins are estimated from their placement. Reading a SPEF replaces every
+# net's parasitics, so the estimate comes after it.
+proc eco_reannotate {} {
+    set chunks {}
+    set estimated {}
+    foreach net [$::eco_block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set key [eco_key $name]
+        if {[dict exists $::eco_spef_nets $key] && [info exists ::eco_pins($name)]
+                && $::eco_pins($name) eq [eco_net_pins $net]} {
+            lappend chunks [dict get $::eco_spef_nets $key]
+        } else {
+            lappend estimated $name
+        }
+    }
+    eco_read_spef $chunks
+    foreach name $estimated {
+        set net [get_nets -quiet $name]
+        if {$net ne ""} {
+            est::estimate_parasitic_net $net
+        }
+    }
+    utl::info FLW 952 "routed repair: [llength $chunks] nets re-annotated from the extraction, [llength $estimated] estimated"
 }
 
 proc eco_report {title} {
@@ -63,53 +136,11 @@ proc eco_clean {} {
     expr {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0 && $violations == 0}
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-set rounds [expr {[info exists ::env(LB_ECO_ROUNDS)] ? $::env(LB_ECO_ROUNDS) : 2}]
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental -allow_congestion
-
-for {set round 1} {$round <= $rounds} {incr round} {
-    eco_parasitics round$round
-    if {[eco_clean]} {
-        utl::info FLW 946 "routed repair: round $round found nothing to repair"
-        break
-    }
-
-    # each instance's master and place, and each net's pins, before the repair
-    array unset ::eco_before
-    array unset ::eco_pins
-    foreach inst [$::eco_block getInsts] {
-        set ::eco_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    foreach net [$::eco_block getNets] {
-        if {![$net isSpecial]} {
-            set ::eco_pins([$net getName]) [eco_net_pins $net]
-        }
-    }
-
-    if {$round == 1} {
-        source $::env(LB_FLOW_DIR)/channel_buffers.tcl
-    }
-    source $::env(LB_FLOW_DIR)/sram_pin_buffers.tcl
-
-    # Small margins, since only the changed nets are estimated: slew 10% and capacitance 10% for
-    # their routes, setup 0.05 ns and hold 0.08 ns. In R7 hold repaired to +0.030 ns by the estimate
-    # read -0.050 ns once extracted. Buffers are not removed, so that the cells of the routed database
-    # stay where they are.
-    set design_args {-slew_margin 10 -cap_margin 10 -match_cell_footprint}
-    repair_design {*}$design_args
-    # The flow holds scan_mode low, where some of the test logic is constant and its fanout goes
-    # unchecked; sign-off's shift mode found a NAND2 with 13 loads (fanout limit 8) in R3 and R4.
-    unset_case_analysis [get_ports scan_mode]
-    repair_design {*}$design_args
-    set_case_analysis 0 [get_ports scan_mode]
-    set timing_args [list -match_cell_footprint -repair_tns 100]
-    repair_timing {*}$timing_args -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer" -skip_buffer_removal
-    repair_timing {*}$timing_args -hold -hold_margin 0.08 -setup_margin 0.0
-
-    # Hold delay stands at the sink. The repair puts its buffers at the driver, where in R6 they
-    # drove the long wire (hold55191/X at 410.8 fF, 16 pins over 300 fF); moved beside their loads
-    # they drive a short one, and the driver the wire it drove before.
+# Hold delay stands at the sink. The repair puts its buffers at the driver, where in R6 they drove
+# the long wire (hold55191/X at 410.8 fF, 16 pins over 300 fF); moved beside their loads they drive a
+# short one, and the driver the wire it drove before. Each pass moves the round's new hold buffers
+# again, to the same place unless their loads changed.
+proc eco_move_hold_buffers {round} {
     set moved 0
     foreach inst [$::eco_block getInsts] {
         if {[info exists ::eco_before([$inst getName])] || ![string match hold* [$inst getName]]} {
@@ -138,8 +169,63 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
     }
     utl::info FLW 947 "routed repair, round $round: $moved hold buffers moved to their loads"
-    repair_design {*}$design_args
-    eco_report "repaired in round $round, changed nets estimated"
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+set rounds [expr {[info exists ::env(LB_ECO_ROUNDS)] ? $::env(LB_ECO_ROUNDS) : 3}]
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental -allow_congestion
+
+for {set round 1} {$round <= $rounds} {incr round} {
+    eco_parasitics round$round
+    if {[eco_clean]} {
+        utl::info FLW 946 "routed repair: round $round found nothing to repair"
+        break
+    }
+
+    # each instance's master and place, and each net's pins, before the repair
+    array unset ::eco_before
+    array unset ::eco_pins
+    foreach inst [$::eco_block getInsts] {
+        set ::eco_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    foreach net [$::eco_block getNets] {
+        if {![$net isSpecial]} {
+            set ::eco_pins([$net getName]) [eco_net_pins $net]
+        }
+    }
+
+    if {$round == 1} {
+        source $::env(LB_FLOW_DIR)/channel_buffers.tcl
+    }
+    source $::env(LB_FLOW_DIR)/sram_pin_buffers.tcl
+
+    # Small margins, since the nets that a pass changes are estimated until the re-annotation: slew
+    # 10% and capacitance 10% for their routes, setup 0.05 ns and hold 0.08 ns. In R7 hold repaired
+    # to +0.030 ns by the estimate read -0.050 ns once extracted. Buffers are not removed, so that
+    # the cells of the routed database stay where they are. Each pass ends with the re-annotation,
+    # and the next pass repairs what that shows; the passes stop when it shows nothing to repair.
+    set design_args {-slew_margin 10 -cap_margin 10 -match_cell_footprint}
+    set timing_args [list -match_cell_footprint -repair_tns 100]
+    set passes [expr {[info exists ::env(LB_ECO_PASSES)] ? $::env(LB_ECO_PASSES) : 4}]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        repair_design {*}$design_args
+        # The flow holds scan_mode low, where some of the test logic is constant and its fanout goes
+        # unchecked; sign-off's shift mode found a NAND2 with 13 loads (fanout limit 8) in R3 and R4.
+        unset_case_analysis [get_ports scan_mode]
+        repair_design {*}$design_args
+        set_case_analysis 0 [get_ports scan_mode]
+        repair_timing {*}$timing_args -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer" -skip_buffer_removal
+        repair_timing {*}$timing_args -hold -hold_margin 0.08 -setup_margin 0.0
+        eco_move_hold_buffers $round
+        repair_design {*}$design_args
+        eco_report "round $round, pass $pass, repaired, changed nets estimated"
+        eco_reannotate
+        eco_report "round $round, pass $pass, re-annotated"
+        if {[eco_clean]} {
+            break
+        }
+    }
 
     # Cells that the repair left as they were are locked while the new and resized ones are legalised,
     # except those that a new or resized cell now overlaps, which may make room for it. With every
