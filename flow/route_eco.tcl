@@ -136,6 +136,56 @@ proc eco_clean {} {
     expr {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0 && $violations == 0}
 }
 
+# A buffer at the loads of each net over its capacitance limit. repair_design leaves such a net where
+# it can neither resize the driver within its footprint nor find a buffer place on its estimate: in
+# R8 and in the trial of these passes on R8's database, u_lane1.block2_address[1]$_DFFE_PP_/Q drove
+# 0.32 pF to two loads about 550 um away, and each pass reported the violation and inserted nothing.
+# Standing at the loads' centre, the buffer takes the short wires, and the driver the long one.
+proc eco_cap_buffers {round pass} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -digits 4
+    set text [sta::redirect_string_end]
+    set dbu [$::eco_block getDbUnitsPerMicron]
+    set inserted 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+            utl::warn FLW 953 "routed repair: capacitance violation on $name left to the repair"
+            continue
+        }
+        set loads {}
+        set sx 0.0
+        set sy 0.0
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+            if {[get_property $load direction] ne "input"} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $load]
+            if {$iterm eq "NULL"} {
+                set loads {}
+                break
+            }
+            set box [$iterm getBBox]
+            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+            lappend loads $load
+        }
+        if {![llength $loads]} {
+            utl::warn FLW 955 "routed repair: capacitance violation on $name, a net to a port, left to the repair"
+            continue
+        }
+        incr inserted
+        set x [expr {$sx / [llength $loads] / $dbu}]
+        set y [expr {$sy / [llength $loads] / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $x $y] \
+            -buffer_name cap_buffer_${round}_${pass}_$inserted -net_name cap_net_${round}_${pass}_$inserted
+    }
+    utl::info FLW 954 "routed repair, round $round, pass $pass: $inserted buffers at the loads of nets over their capacitance limit"
+}
+
 # Hold delay stands at the sink. The repair puts its buffers at the driver, where in R6 they drove
 # the long wire (hold55191/X at 410.8 fF, 16 pins over 300 fF); moved beside their loads they drive a
 # short one, and the driver the wire it drove before. Each pass moves the round's new hold buffers
@@ -209,6 +259,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set timing_args [list -match_cell_footprint -repair_tns 100]
     set passes [expr {[info exists ::env(LB_ECO_PASSES)] ? $::env(LB_ECO_PASSES) : 4}]
     for {set pass 1} {$pass <= $passes} {incr pass} {
+        eco_cap_buffers $round $pass
         repair_design {*}$design_args
         # The flow holds scan_mode low, where some of the test logic is constant and its fanout goes
         # unchecked; sign-off's shift mode found a NAND2 with 13 loads (fanout limit 8) in R3 and R4.
