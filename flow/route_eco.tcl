@@ -42,8 +42,10 @@ proc eco_parasitics {stage} {
     }
     set ::eco_spef_header [string range $text 0 $start]
     array unset names
+    array unset ::eco_spef_index
     foreach {- index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $::eco_spef_header] {
         set names($index) $name
+        set ::eco_spef_index([eco_key $name]) $index
     }
     set ::eco_spef_nets [dict create]
     set position [expr {$start + 1}]
@@ -88,15 +90,26 @@ proc eco_read_spef {chunks} {
 proc eco_reannotate {} {
     set chunks {}
     set estimated {}
+    set swapped 0
     foreach net [$::eco_block getNets] {
         if {[$net isSpecial]} {
             continue
         }
         set name [$net getName]
         set key [eco_key $name]
-        if {[dict exists $::eco_spef_nets $key] && [info exists ::eco_pins($name)]
-                && $::eco_pins($name) eq [eco_net_pins $net]} {
+        if {![dict exists $::eco_spef_nets $key] || ![info exists ::eco_pins($name)]} {
+            lappend estimated $name
+            continue
+        }
+        set pins [eco_net_pins $net]
+        if {$::eco_pins($name) eq $pins} {
             lappend chunks [dict get $::eco_spef_nets $key]
+            continue
+        }
+        set chunk [eco_swapped_chunk [dict get $::eco_spef_nets $key] $::eco_pins($name) $pins]
+        if {$chunk ne ""} {
+            lappend chunks $chunk
+            incr swapped
         } else {
             lappend estimated $name
         }
@@ -108,7 +121,45 @@ proc eco_reannotate {} {
             est::estimate_parasitic_net $net
         }
     }
-    utl::info FLW 952 "routed repair: [llength $chunks] nets re-annotated from the extraction, [llength $estimated] estimated"
+    utl::info FLW 952 "routed repair: [llength $chunks] nets re-annotated from the extraction ($swapped of them with swapped pins), [llength $estimated] estimated"
+}
+
+# A net whose pins moved between the inputs of the same cells, by the repair's pin swaps, keeps its
+# wire: its extraction is read with the pin names changed. In the trial of the passes on R8's
+# database, the net that _222692_ drives across lane 0's block0 SRAM (98.6 fF extracted, 39.3 fF
+# estimated, since the estimate does not see the macro it routes round) lost its extraction when
+# the load's inputs were swapped, and the path read +0.043 ns where the next extraction read
+# -0.184 ns. Returns nothing where the cells differ or a cell meets the net on two pins.
+proc eco_swapped_chunk {chunk before after} {
+    if {[llength $before] != [llength $after]} {
+        return ""
+    }
+    foreach list [list $before $after] side {before after} {
+        set map($side) [dict create]
+        foreach pin $list {
+            set slash [string last / $pin]
+            set owner [expr {$slash < 0 ? "port $pin" : [string range $pin 0 [expr {$slash - 1}]]}]
+            if {[dict exists $map($side) $owner]} {
+                return ""
+            }
+            dict set map($side) $owner [string range $pin [expr {$slash + 1}] end]
+        }
+    }
+    if {[lsort [dict keys $map(before)]] ne [lsort [dict keys $map(after)]]} {
+        return ""
+    }
+    dict for {owner pin} $map(before) {
+        set now [dict get $map(after) $owner]
+        if {$now eq $pin} {
+            continue
+        }
+        if {![regexp {^\w+$} $pin] || ![regexp {^\w+$} $now] || ![info exists ::eco_spef_index([eco_key $owner])]} {
+            return ""
+        }
+        set index $::eco_spef_index([eco_key $owner])
+        regsub -all "\\*${index}:${pin}(?=\\s)" $chunk "*${index}:${now}" chunk
+    }
+    return $chunk
 }
 
 proc eco_report {title} {
