@@ -237,6 +237,67 @@ proc eco_cap_buffers {round pass} {
     utl::info FLW 954 "routed repair, round $round, pass $pass: $inserted buffers at the loads of nets over their capacitance limit"
 }
 
+# Drive on the failing paths. Where a stage of a failing path drives a long wire weakly (over 0.35 ns
+# of slew into 40 fF or more), a 1x or 2x buffer is raised to 4x in place, and any other cell gets a
+# 4x buffer beside it that takes its loads. The resizer cannot be left to it: a net whose cell it
+# resizes loses its extraction for the placement estimate, which does not see a macro that the route
+# goes round. On R8's worst path _222692_ (a22oi_1, no larger size) drove 104 fF across lane 0's
+# block0 SRAM at 1.36 ns of slew, estimated at 39 fF; in the trial of the passes on R8's database
+# every pass sized a cell on the path, read +0.05 ns, and the re-annotation read -0.19 ns again.
+# Each net is treated once.
+set ::eco_driven [dict create]
+proc eco_drive_buffers {round pass} {
+    set corner [sta::find_scene slow]
+    set strong [[ord::get_db] findMaster sg13g2_buf_4]
+    set raised 0
+    set inserted 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+            -slack_max 0.0] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set name [$net getName]
+            if {[$net getSigType] ne "SIGNAL" || [dict exists $::eco_driven $name]} {
+                continue
+            }
+            set sta_net [get_nets -of_objects $pin]
+            if {[get_property $pin slew_max] < 0.35 || [$sta_net capacitance $corner max] < 40e-15} {
+                continue
+            }
+            dict set ::eco_driven $name 1
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+                $inst swapMaster $strong
+                incr raised
+                continue
+            }
+            set loads {}
+            foreach load [get_pins -quiet -of_objects $sta_net] {
+                if {$load ne $pin} {
+                    lappend loads $load
+                }
+            }
+            if {![llength $loads] || [llength [get_ports -quiet -of_objects $sta_net]]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set dbu [$::eco_block getDbUnitsPerMicron]
+            incr inserted
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+                -buffer_name drive_buffer_${round}_${pass}_$inserted -net_name drive_net_${round}_${pass}_$inserted
+        }
+    }
+    utl::info FLW 956 "routed repair, round $round, pass $pass: $raised buffers raised to 4x and $inserted 4x buffers put beside weak drivers on failing paths"
+}
+
 # Hold delay stands at the sink. The repair puts its buffers at the driver, where in R6 they drove
 # the long wire (hold55191/X at 410.8 fF, 16 pins over 300 fF); moved beside their loads they drive a
 # short one, and the driver the wire it drove before. Each pass moves the round's new hold buffers
@@ -311,6 +372,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set passes [expr {[info exists ::env(LB_ECO_PASSES)] ? $::env(LB_ECO_PASSES) : 4}]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         eco_cap_buffers $round $pass
+        eco_drive_buffers $round $pass
         repair_design {*}$design_args
         # The flow holds scan_mode low, where some of the test logic is constant and its fanout goes
         # unchecked; sign-off's shift mode found a NAND2 with 13 loads (fanout limit 8) in R3 and R4.
