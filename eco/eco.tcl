@@ -41,6 +41,10 @@ report_tns -digits 2
 # wires are taken out.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
+# The repair buffers a net along its global route unless the estimate's source is the placement, and
+# on R9's final database that route reached 1 of the 8 pins of net53530 (RSZ-0074 in the
+# repair_design after hold repair). Changed nets are estimated from their placement, as above.
+est::set_parasitics_src placement
 
 # cells as the base placed them
 foreach inst [$block getInsts] {
