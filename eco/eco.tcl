@@ -129,7 +129,14 @@ set design_args {-slew_margin 10 -cap_margin 10 -match_cell_footprint}
 repair_design {*}$design_args
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer" -skip_buffer_removal -match_cell_footprint -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -match_cell_footprint -repair_tns 100
-repair_design {*}$design_args
+# The second pass of repair_design only takes up what the timing repair left. On R9's final database
+# it stopped at RSZ-0074 on net53530 (its global route reached 1 of its 8 pins after the setup
+# repair resized a cell on it), with the estimate's source set to the placement too. It is then
+# reported and the ECO goes on; whatever stays over a limit is listed below and judged by sign-off.
+if {[catch {repair_design {*}$design_args} message]} {
+    utl::warn FLW 965 "ECO: the second repair_design stopped: $message"
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 foreach object $held {
     $object setDoNotTouch 0
 }
