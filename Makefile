@@ -57,18 +57,32 @@ own-checks: flow-finish
 	tclsh scripts/reset_xcheck.tcl | tee $(OWN_REPORTS)/reset_xcheck.txt || status=1; \
 	exit $$status
 
-# full rebuild to GDS, then the sign-off command and the own checks, then the ECO revision on the
-# base's final database with its own sign-off and check
-# Each part runs whatever the one before gave, and the target fails if any of them fails.
+# full rebuild to GDS, then the base's sign-off and own checks beside the ECO revision (its flow from
+# the base's final database, its sign-off and its checks), each side with half the threads, since
+# one after the other they took about 3.5 hours after the flow (R8: base sign-off 85 minutes, own
+# checks 20, ECO 30, ECO sign-off 75). The base side's output goes to build/signoff/base.log and is
+# printed when both sides end. Each part runs whatever the others give, and the target fails if any
+# of them fails.
+HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+define signoff_both
+	mkdir -p build/signoff; rm -f build/signoff/base.status build/signoff/own.status; status=0; \
+	{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(HALF_THREADS) --out build/signoff/full $(1) \
+	      > build/signoff/base.log 2>&1; echo $$? > build/signoff/base.status; \
+	  $(MAKE) --no-print-directory -k own-checks >> build/signoff/base.log 2>&1; \
+	  echo $$? > build/signoff/own.status; } & \
+	$(MAKE) --no-print-directory eco-signoff THREADS=$(HALF_THREADS) FLOW_THREADS=$(HALF_THREADS) \
+	    ECO_SIGNOFF_ARGS=$(1) || status=1; \
+	wait; cat build/signoff/base.log; \
+	[ "$$(cat build/signoff/base.status 2>/dev/null)" = 0 ] || status=1; \
+	[ "$$(cat build/signoff/own.status 2>/dev/null)" = 0 ] || status=1; \
+	exit $$status
+endef
+
 signoff: flow-finish
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+	$(call signoff_both,)
 
 record: flow-finish
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full --record || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS=--record || status=1; exit $$status
+	$(call signoff_both,--record)
 
 clean:
 	rm -rf $(FLOW_WORK) build/signoff

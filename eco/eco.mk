@@ -35,7 +35,7 @@ check-eco-bad:
 # the north edge. ECO_SIGNOFF_ARGS takes --record from 'make record'.
 eco-signoff: eco
 	mkdir -p $(OWN_REPORTS)
-	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/eco $(ECO_SIGNOFF_ARGS) || status=1; \
+	status=0; $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/eco $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
 	$(MAKE) --no-print-directory check-eco-bad || status=1; \
 	LB_VTX_EDGE=north $(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_ODB=$(ECO_RESULTS)/6_final.odb \

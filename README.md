@@ -68,7 +68,8 @@ The test command, run by CI, is `make -j 3 ci`: the lock, design, bench, coverag
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make increment-check` | the equivalence proof of `rtl/lb_increment.v` against + 1, and its failure on the bad copy |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-route`, `flow-finish` | one flow stage each, from the saved database of the stage before |
-| `make signoff` | the whole flow to GDS, then `signoff` on the result and the own checks, then the ECO revision with its own sign-off and check |
+| `make signoff` | the whole flow to GDS, then `signoff` on the result and the own checks beside the ECO revision (its flow, sign-off and check), each side with half of `THREADS`; the base side's output is in `build/signoff/base.log` |
+| `make record` | as `make signoff`, with `--record` for both revisions |
 | `make eco` | the ECO revision from the base's final database, as the flow variant `eco` |
 | `make eco-signoff` | `make eco`, then `signoff` on `signoff/lobster_bin_eco.toml`, `make check-eco` and `make check-eco-bad` |
 | `make views`, `views-base`, `views-eco` | the hand-off views of both revisions, or of one, each in `build/views/REVISION` from its final database: GDS, LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and an SDC for each mode (LOBSTER-BIN integration notes, Views) |
