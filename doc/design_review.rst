@@ -202,11 +202,12 @@ one machine.
 Layout results for the findings
 -------------------------------
 
-The layout half of findings 1, 5, 9, 10 and 12 was measured on run R7 (RTL commit 58ddc1f, the
-frozen RTL, on the locked outline). Slacks come from R7's final database with sign-off's extracted
-parasitics of the slow and fast corners and the project's SDC, one corner to an OpenROAD session.
-Cell counts come from ``scripts/cell_kinds.tcl`` on the same database. The figures of R4 and R3
-are in ``runs/r4_release.rst``, those of R2n in ``runs/r2_release.rst``.
+The layout half of findings 1, 5, 9, 10 and 12 was measured on run R9 (RTL commit 58ddc1f, the
+frozen RTL, on the locked outline; R9 signs off). Slacks of findings 1 and 5 come from R9's final
+database with sign-off's extracted parasitics of the slow and fast corners and the project's SDC,
+one corner to an OpenROAD session, and removal from sign-off's own report. Cell counts come from
+``scripts/cell_kinds.tcl`` on the same database. The figures of R7 are in ``runs/r7_closure.rst``,
+those of R4 and R3 in ``runs/r4_release.rst``, those of R2n in ``runs/r2_release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -217,19 +218,21 @@ are in ``runs/r4_release.rst``, those of R2n in ``runs/r2_release.rst``.
      - Result
    * - 1
      - ``mem_ready`` and ``rnd_ready`` into their output stages, setup slack
-     - R7: ``mem_ready`` +0.035 ns at the slow corner into ``u_mem_port.mem_addr[20]``
-       (+1.396 ns at the fast; R4 -0.085 ns); ``rnd_ready`` +0.596 ns at the slow corner
-       (+2.564 ns at the fast; R4 +0.829 ns)
+     - R9: ``mem_ready`` +0.033 ns at the slow corner into ``u_mem_port.mem_data[23]``
+       (+1.387 ns at the fast; R7 +0.035 ns, R4 -0.085 ns); ``rnd_ready`` +0.594 ns at the slow
+       corner (+2.561 ns at the fast; R7 +0.596 ns). Sign-off's own setup report of R9 reads
+       +0.0677 ns as its worst at the slow corner, on another path; the 35 ps between the two on
+       the ``mem_ready`` path were not traced
    * - 5
      - recovery and removal of ``hresetn`` against ``hclk``
-     - R7: recovery +7.676 ns (slow) and +10.254 ns (fast), removal +0.630 ns (slow) and
-       +0.187 ns (fast); R4: +7.438, +10.158, +0.766 and +0.216 ns
+     - R9: recovery +7.665 ns (slow) and +10.249 ns (fast); removal +0.636 ns (slow) and
+       +0.191 ns (fast) by sign-off; R7: +7.676, +10.254, +0.630 and +0.187 ns
    * - 9, 10
      - cells by kind after routing
-     - R7 routed: 40,800 logic cells, 6,040 inverters, 221 other buffers, 15,957 flip-flops,
-       112 clock gates, 6,570 clock-tree cells, 12,372 repair and 2,584 hold buffers, 3,457
-       ties, 906 antenna cells, 16 macros (89,035 without the 265,453 fillers). R6 had 17,305
+     - R9 routed: 40,800 logic cells, 6,040 inverters, 320 other buffers, 15,957 flip-flops,
+       112 clock gates, 6,570 clock-tree cells, 12,366 repair and 3,172 hold buffers, 3,457
+       ties, 959 antenna cells, 16 macros (89,769 without the 264,943 fillers). R6 had 17,305
        ties and 5,312 hold buffers
    * - 12
      - die ratio in the floorplan check
-     - 3,316.8 x 2,073 um, 1.600:1, in R7; the check has passed in every run from P3 on
+     - 3,316.8 x 2,073 um, 1.600:1, in R9; the check has passed in every run from P3 on

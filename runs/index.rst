@@ -356,3 +356,17 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - see record
      - 51.2% routed
      - R8: buffers beside the SRAM inputs
+   * - R9
+     - 58ddc1f
+     - R7's stages to detailed routing, then the routed repair of 58b127e (re-annotation after
+       each pass, drive on failing paths, buffers at the loads of nets over their capacitance
+       limit), final database and ``signoff`` in full (``--record``)
+     - -0.564 before the repair; +0.009 after round 1; +0.036 after round 2; +0.033 by the last
+       extraction; +0.0677 at sign-off
+     - 0 at sign-off
+     - -0.059 after round 1; +0.015 after round 2; met at sign-off (+0.052 fast)
+     - 0 in the three rounds' incremental routes
+     - 0 (router); sign-off DRC (density not checked), LVS, routing and antenna clean
+     - 89,753 routed without fillers
+     - 51.2% routed
+     - R9: routed repair on re-annotated parasitics
