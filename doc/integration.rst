@@ -83,7 +83,11 @@ bound the wire delay of each direction to 7.25 ns and set no hold relation.
 Each clock enters at its north pin and is distributed by the block's own tree.
 The timing models carry the insertion delay of that tree, from the pin to the
 earliest and the latest register with the 5% derates. In R7's models it is as
-follows for a rising edge.
+follows for a rising edge. R9, which signs off, keeps R7's clock tree (its
+stages up to detailed routing are R7's), and its own clock report reads the
+same spread of ``clk`` registers at slow (3.528 to 4.894 ns against R7's 3.523
+to 4.891 ns); R9's models were built by ``make views`` and not read for this
+table.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +179,8 @@ the block use Metal1 to Metal5, and TopMetal1 carries supply only.
 Static IR drop must stay within 3% of the supply on each rail, counted from the
 chip's supply to every cell. The drop of this level is measured by the block's
 sign-off with each net fed at its TopMetal1 pins, and is given in the record of
-that run (R7: 0.550% on ``VDD`` and 0.408% on ``VSS``, at 140.4 mW in the
-workload at the typical corner). The chip's grid from its pads to those pins
+that run (R9, which signs off: 0.552% on ``VDD`` and 0.408% on ``VSS``, at 140.4 mW
+in the workload at the typical corner; R7 0.550% and 0.408%). The chip's grid from its pads to those pins
 takes the rest of the 3%, about 2.4%, since the two drops add.
 
 Test
@@ -253,7 +257,10 @@ parasitics, as sign-off times the block, R7's ``func`` SDC gave the port paths
 within 2 ps of the project's constraints at the slow and fast corners. The
 ECO revision's views were built in the same way from the ECO on R7's final
 database, and its ``func`` SDC carries the 3.6 ns vertex and 4.0 ns handoff
-budgets of ``constraints/lobster_bin_eco.sdc``. Each Liberty model is written in a
+budgets of ``constraints/lobster_bin_eco.sdc``. ``make views FLOW_THREADS=3``
+built both revisions' views again from R9's final database and R9's ECO (eleven
+files each, 14.6 minutes); the check of the port paths against the project's
+constraints was not repeated on them. Each Liberty model is written in a
 session with only its own corner loaded, because with several corners loaded
 the fast model takes the slow corner's clock-to-output and hides hold misses
 at the top level. The models are written from the ``func`` constraints
