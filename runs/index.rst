@@ -370,3 +370,17 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 89,753 routed without fillers
      - 51.2% routed
      - R9: routed repair on re-annotated parasitics
+   * - R9 ECO
+     - 58ddc1f
+     - ``make eco`` (a096f8d) on R9's final database: vertex pins to the north edge, repair with
+       registers and clock tree held, then ``signoff run signoff/lobster_bin_eco.toml``
+       (``--record``)
+     - -0.11 at the start under the ECO's budgets (``rnd_ready``); +0.033 by its estimate;
+       +0.0328 by an own extraction; +0.0677 at sign-off
+     - 0
+     - +0.052 by an own extraction
+     - 0 in the incremental routes
+     - three antenna rounds to 0 nets; sign-off antenna, LVS and routing clean, DRC not finished when recorded
+     - 36 of 67,129 other cells changed
+     - 51.2% routed
+     - R9: routed repair on re-annotated parasitics

@@ -2,35 +2,34 @@
 
 LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU on IHP SG13G2. It takes triangle strips on a 64-bit vertex stream, stores the vertices in the parameter buffer, and appends a pointer to every triangle to the list of each 32x32-pixel tile that it may cover, through four append lanes with 16 SRAM macros. Lists leave on a 128-bit burst write port, tile heads go to the renderer at the end of each list, and the registers sit behind AHB-Lite. The block is one flat level, `lobster_bin`, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed design of run R7: macros in two columns, cells in the spine](doc/images/routed_r7.png)
+![Routed design of run R9: macros in two columns, cells in the spine, clock cells in red](doc/images/routed_r9.png)
 
-The congestion map of R7 at global route is `doc/images/congestion_r7.png` (drawn by the flow, scaled by `scripts/layout_picture.py`).
+The congestion map at global route is `doc/images/congestion_r7.png` (drawn by the flow, scaled by `scripts/layout_picture.py`); R9 shares R7's stages up to detailed routing, so its global route is R7's.
 
-**Status: not signed off.** The RTL is complete, meets the throughput and latency goals, passes its testbench, coverage and mutant thresholds, and is **frozen at commit 58ddc1f**. The latest full sign-off, run R7, is a clean clone of commit 27bfbc4 (with 750bdac pulled in before the routed repair) on the locked outline of 3,316.8 x 2,073 um, built and signed off by `make record`: SIGNOFF FAIL, 25 groups passed, failed antenna, clocks and electrical, open slack. The clocks group failed only on two pending rows of R6 that R7 met (port skew, clock-pin slew). DRC (density not checked), LVS, routing, hold in every mode and corner, capacitance, equivalence, gate simulation, crossings, IR drop and power pass, and the own checks pass. Open in R7: setup -0.154 ns on 2 endpoints, slew at 38 SRAM input pins, and one antenna net (`runs/r7_closure.rst`). Run R8 continues R7 from its routed database with commit 2a48853 (a buffer beside every SRAM input group over its slew limit, hold margin 0.08 ns): SIGNOFF FAIL, 27 groups passed, failed electrical, open slack. R8 meets SRAM input slew, antenna, hold, port skew and clock-pin slew, and misses setup by 0.2235 ns on 4 endpoints of the same `u_setup` path and capacitance on one pin (324.5 fF) (`runs/r8_sram_buffers.rst`). The targets below are R7's, from a clean checkout. Records are in `runs/`, and every open item stands in `signoff/pending` with its figure.
+**Status: the base revision `lobster_bin` gives SIGNOFF PASS in run R9; the release is not signed off.** The RTL is complete, meets the throughput and latency goals, passes its testbench, coverage and mutant thresholds, and is **frozen at commit 58ddc1f**. R9 takes R7's stages up to detailed routing (a clean clone of 27bfbc4 on the locked outline of 3,316.8 x 2,073 um) and runs the rest with commit 58b127e, whose routed repair re-annotates extracted parasitics after each pass and gives drive to weak stages of failing paths; `signoff run signoff/lobster_bin.toml --record` then gave **SIGNOFF PASS lobster_bin: 29 passed**, and the own checks pass (`runs/r9_reannotation.rst`). R9 is not one `make record` from a clean checkout: its first stages ran at 27bfbc4, and `git diff` shows no change since then in the RTL, the base constraints or any flow script that those stages use, but no rebuild has shown that they give the same database. The ECO revision `lobster_bin_eco` ran on R9's final database; its sign-off with `--record` had passed 28 groups, with slack, electrical, antenna, frozen, equivalence, LVS, clocks and IR drop among them, and its DRC was still running when this was written (06:35 UTC), so it has no verdict yet. Release 1.0 is not marked: it needs both revisions to pass in one `make record` from a clean checkout, followed by `signoff run --release` for each, and that run has not been made. The targets below are R9's. Records are in `runs/`, and `signoff/pending` is empty.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 7.25 ns | slack >= 0 | -0.154 ns routed (2 of 33,849 endpoints, TNS -0.235 ns; `u_setup.y[0][29]` to `u_setup.partial[0][94]`); R6 -0.981 ns | R7 sign-off |
-| Placed timing | slack >= -0.36 ns (5% of the period) | -0.88 ns at detailed placement, -2.87 ns at global placement (R6: -0.24 and -0.98 ns) | R7 flow reports |
-| Hold, fast and slow corners | slack >= 0 | met in both modes at every corner (+0.030 ns) | R7 sign-off |
-| Clock-pin slew at typical | at most 150 ps | 141.7 ps (`u_lane2.block0_address[6]`) | R7 sign-off |
-| Port skew | at most 0.5 ns | 0.314 ns at slow (`u_list_ctrl.rnd_tile[2]`) | R7 sign-off |
-| Register clock spread at slow (own aim) | about 0.4 ns | 3.523 to 4.891 ns, 1.368 ns | R7, `scripts/clock_report.tcl` |
-| SRAM input slew | at most 0.595 ns at slow | 38 pins over, worst 1.162 ns (lane 1's block2 `A_DIN[31]`); R6 124 pins | R7 sign-off |
-| Capacitance | at most 300 fF | met (R6: 16 pins over) | R7 sign-off |
-| Antenna | kit rules | 1 net over (ratio 298 against 200, `u_lane2.stage8_pointer[27]`) | R7 sign-off |
-| Recovery and removal of `hresetn` | slack >= 0 | recovery +7.676 ns slow, removal +0.630 ns slow and +0.187 ns fast | R7, own session on sign-off's parasitics |
-| `mem_ready` to the output stage | inside 2.33 ns | +0.035 ns at slow (R4 -0.085); `rnd_ready` +0.596 ns | R7, own session on sign-off's parasitics |
+| Setup at the slow corner, 7.25 ns | slack >= 0 | +0.0677 ns routed (`u_walker.sent_last[1]` to `u_walker.walk_pending[1]`); +0.958 ns typical, +1.422 ns fast; R8 -0.2235 ns | R9 sign-off |
+| Placed timing | slack >= -0.36 ns (5% of the period) | -0.88 ns at detailed placement, -2.87 ns at global placement (R7's stages) | R7 flow reports |
+| Hold, fast and slow corners | slack >= 0 | met in both modes at every corner (+0.052 ns fast, +0.256 ns slow) | R9 sign-off |
+| Clock-pin slew at typical | at most 150 ps | 141.77 ps (`u_lane2.block0_address[6]`) | R9 sign-off |
+| Port skew | at most 0.5 ns | 0.309 ns at slow (`u_list_ctrl.rnd_tile[2]`) | R9 sign-off |
+| Register clock spread at slow (own aim) | about 0.4 ns | 3.528 to 4.894 ns, 1.365 ns | R9, `scripts/clock_report.tcl` |
+| SRAM input slew | at most 0.595 ns at slow | met, worst 0.530 ns (`u_lane3.u_block2` `A_DIN[4]`); R7 38 pins over | R9 sign-off |
+| Capacitance | at most 300 fF | met, worst 288.7 fF | R9 sign-off |
+| Antenna | kit rules | 0 nets | R9 sign-off |
+| Recovery and removal of the resets | slack >= 0 | recovery +2.392 ns slow; removal +0.636 ns slow, +0.191 ns fast | R9 sign-off |
 | Throughput within strips | at most 3.0 cycles per triangle | 3.000 | bench `test=workload` |
 | Completing vertex to block buffer | at most 12 cycles | 6 (off-screen vertex 1) | bench, all runs |
-| Cells | about 32,000 | 133,589 cells in sign-off's count of the synthesized netlist; 89,035 routed cells without fillers (40,800 logic, 15,957 flip-flops, 3,457 ties, 12,372 repair and 2,584 hold buffers, 6,570 clock-tree cells) | R7 sign-off, `scripts/cell_kinds.tcl` on R7 |
-| SRAM macros | 16 | 16 | R7 |
-| Utilization (cells and macros over the core) | 53% | 51.0% routed (3,394,885 um2 over 6,650,796 um2) | R7, own floorplan check |
-| Outline | 1.6:1, die 6,840,000 to 6,910,000 um2 | 3,316.8 x 2,073 um, 6,875,726 um2, core inset about 20 um | R7 sign-off (goals) |
-| Static IR drop | 3% per rail | 0.550% VDD, 0.408% VSS at 140.4 mW (typical, workload) | R7 sign-off |
-| Coverage | 90% of lines and branches | 99.8% lines (1,222 of 1,224), 99.6% branches (513 of 515) | R7 sign-off |
-| Mutants | 85% of all, 70% in control | all 29 of 30 (96.7%, 1 set aside by rule); control 19 of 20 (95%); survivors 24 (`u_parser.margin_last[8]` stuck at 0) and 94 (`u_setup.stage_two` stuck at 1), argued equivalent in `tb/equivalent_mutants.rst` | R7 sign-off |
-| DRC, LVS | clean | clean (DRC in 4,947 s; density rules not checked) | R7 sign-off |
+| Cells | about 32,000 | 133,589 cells in sign-off's count of the synthesized netlist; 89,753 routed cells without fillers (40,800 logic, 6,040 inverters, 15,957 flip-flops, 3,457 ties, 12,366 repair and 3,172 hold buffers, 6,570 clock-tree cells, 959 antenna diodes) | R9 sign-off, `scripts/cell_kinds.tcl` on R9 |
+| SRAM macros | 16 | 16 | R9 |
+| Utilization (cells and macros over the core) | 53% | 51.2% routed (3,406,310 um2 over 6,650,796 um2) | R9, own floorplan check |
+| Outline | 1.6:1, die 6,840,000 to 6,910,000 um2 | 3,316.8 x 2,073 um, 6,875,726 um2, core inset about 20 um | R9 sign-off (goals) |
+| Static IR drop | 3% per rail | 0.552% VDD, 0.408% VSS at 140.4 mW (typical, workload) | R9 sign-off |
+| Coverage | 90% of lines and branches | 99.8% lines (1,222 of 1,224), 99.6% branches (513 of 515) | R9 sign-off |
+| Mutants | 85% of all, 70% in control | all 29 of 30 (96.7%, 1 set aside by rule); control 19 of 20 (95%); survivors 24 (`u_parser.margin_last[8]` stuck at 0) and 94 (`u_setup.stage_two` stuck at 1), argued equivalent in `tb/equivalent_mutants.rst` | R9 sign-off |
+| DRC, LVS | clean | clean (DRC in 5,380 s; density rules not checked) | R9 sign-off |
 
 The design is flat, so the flat timing across levels that the requirements ask of a hierarchy has nothing to judge.
 
@@ -83,26 +82,51 @@ After netlist freeze the top level moves the geometry engine, which puts the ver
 
 `scripts/check_eco.tcl` compares the ECO's database with the base's. It fails on any clock-tree cell, clock net or flip-flop added, removed, resized or moved, on a clock net whose pins changed, on a moved pin other than `vtx_*`, on a changed outline, and when more than 5% of the other cells are added, removed, resized or moved. The detailed router reworks short pieces of some untouched clock nets where it repairs spacing beside a rerouted net. The check reports how many and their change of length, and does not count them as a change of the tree, since their driver and sinks stay. `make check-eco-bad` moves one flip-flop in a copy (`tests/cases/eco_bad.tcl`) and expects the check to fail. The sign-off configuration `signoff/lobster_bin_eco.toml` has the ECO's locked limits, the base's modes, crossings and exceptions, and a `[frozen]` table that holds the logic, the clock tree, the outline and the pins to the base's final database, with the vertex pins excepted. Its equivalence check proves the ECO's netlist against the frozen RTL.
 
-The ECO was run on R7's final database (`make eco FLOW_THREADS=4`, 21:44 to about 23:10 including its three antenna rounds). Its repair found 7 setup endpoints and 1 hold endpoint and left setup at +0.035 ns and hold at +0.030 ns by its estimate. The vertex inputs had +0.75 ns against 3.6 ns, `vtx_ready` +2.17 ns, and the handoff outputs +1.13 ns against 4.0 ns. These are the repair's own figures, with unchanged nets on extracted parasitics and changed ones estimated. The ECO's full sign-off (`signoff run signoff/lobster_bin_eco.toml -j 4 --out build/signoff/eco`, on that database) passed lock, design, size, structure, crossings, equivalence, bench, grid, placement, coverage, parasitics, corners and frozen (5 of 5: logic, clock tree, outline and pins held, the 70 vertex pins excepted). It failed antenna (one net, `vtx_data[30]` at `hold55887/A`, Metal2 ratio 411.78 against 200, left after the ECO's three antenna rounds), electrical (the 38 SRAM input pins over their slew limit that R7's base has) and slack (-0.134 ns at slow on the base's `u_setup` path; the vertex and handoff budgets are met). The run then stopped without a verdict: the kernel's out-of-memory killer ended one of its processes (a 10 GB `python3`) while R8's sign-off, a third repair round and a CI run shared the machine, so DRC, LVS, clocks, IR drop and the remaining groups of the ECO revision were not judged, and it has no verdict. The ECO was not run on R8's base.
+The ECO ran on R9's final database (`make eco FLOW_THREADS=8` at commit a096f8d, 04:20 to 05:13 including three antenna rounds, 22, 3 and 2 nets, then none). At its start, on the base's layout with the ECO revision's SDC, the vertex inputs had +0.84 ns against 3.6 ns, `vtx_ready` +2.08 ns, the handoff outputs +1.13 ns against 4.0 ns, and `rnd_ready` into `u_list_ctrl.rnd_tile[0]` -0.11 ns; with the vertex pins on the north edge the vertex inputs had +0.88 ns. Its repair resized two cells and left +0.033 ns setup and +0.052 ns hold by its estimate (vertex inputs +0.76 ns, handoff outputs +1.13 ns). An extraction of the ECO's final database in an own session (the flow's extraction script, capacitance scaled as sign-off scales it, the ECO's SDC) read +0.0328 ns setup and +0.0522 ns hold with no slew, capacitance or fanout violation. The second `repair_design` of the ECO stopped at RSZ-0074 on a net whose global route reached 1 of its 8 pins; the script reports that and goes on, and nothing stood over a limit after it. The ECO's sign-off (`signoff run signoff/lobster_bin_eco.toml -j 6 --out build/signoff/eco --record`) had passed 28 groups by 06:35 UTC: lock, design, size, structure, placement, bench, antenna (0 nets), grid, crossings, coverage, equivalence, parasitics, electrical (19 of 19), macros, slack (42 of 42: setup +0.0677 ns slow and +1.422 ns fast, hold +0.2555 ns slow and +0.0522 ns fast), corners, frozen (5 of 5), exceptions, constraints, clocks, SDC, power, routing, IR drop, gate simulation, LVS, mutants and RTL. Its DRC was still running then, so the ECO revision has no verdict yet.
 
-| Figure (R7 ECO, `scripts/check_eco.tcl`) | Value |
+| Figure (R9 ECO, `scripts/check_eco.tcl`) | Value |
 |---|---|
 | Clock-tree cells, clock nets, flip-flops changed | none (6,683 cells, 5,519 nets, 15,957 flip-flops) |
-| Other cells added, resized, moved | 35, 2, 1 (38 of 66,395, 0.06%, limit 5%) |
-| Nets routed again | 85, then antenna diodes in three rounds (27, 4, 1) |
-| Clock nets reworked in part by the router | 2, +0.00 to +0.96 um |
+| Other cells added, resized, moved | 33, 2, 1 (36 of 67,129, 0.05%, limit 5%) |
+| Nets routed again | 79, then antenna diodes in three rounds |
+| Clock nets reworked in part by the router | 3, +0.00 to +2.25 um |
 | Pins moved | the 70 `vtx_*` pins only, outline unchanged |
+
+Own checks of the ECO database: `check-eco` PASS, `check-eco-bad` fails as it must ("FAIL: flip-flops: 1 moved"), the floorplan check with the vertex pins on the north edge passes 7 of 7 (51.2%). The port-register check fails one rule: `vtx_list[1]`'s two registers stand 310.8 um from their moved pin against its 300 um (the rule for the north core edge passes at 224.9 um). The ECO may not move registers, and sign-off's vertex budget of 3.6 ns is met with +0.76 ns, so the miss stands as an open item of the own check.
+
+Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no verdict) and on R8's base (`signoff run signoff/lobster_bin_eco.toml -j 4`: SIGNOFF FAIL, 27 groups passed; DRC, LVS, IR drop, clocks, frozen and equivalence passed; it failed on R8's capacitance pin, on two pending rows under which nothing failed, and on the record group, since no ECO row was recorded yet).
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure, from R8's sign-off for the base and from the ECO on R7 for `lobster_bin_eco`.
+`signoff/pending` is empty after R9; the items below are the project's own aims, the issue's proof
+steps and what a probe showed.
 
-- Routed setup: -0.2235 ns on 4 endpoints in R8 (-0.154 ns on 2 in R7), `u_setup.y[0][29]` to `u_setup.partial[0][94]`. The routed repair works in incremental rounds on extracted parasitics, and its last extraction equals sign-off's, but its estimate of the nets that it changes parts from the extraction by 0.2 to 0.27 ns (aim 50 ps), because every net of a resized cell is routed again and estimated from placement. A third round gained 0.03 ns (`runs/r8_sram_buffers.rst`).
-- Register clock spread of 1.36 ns at slow against the aim of about 0.4 ns. Leaf clusters in the macro channels hang on repeater chains, and three settings of the tree builder did not remove the cause (`doc/floorplan.rst`, Clock tree). It costs the worst path about 0.28 ns. Port skew and clock-pin slew pass.
-- One pin at 324.5 fF in R8 (`u_lane1.block2_address[1]`).
-- 105 SRAM nets still have a global route in the die margin beside a whole SRAM (R7); their SRAM inputs meet the slew limit in R8 through the buffers beside the pins.
-- The tail's read data into the block SRAMs' bit mask (R6's worst path) is no longer among the worst paths in R7 and R8; no register was added at the SRAM pins.
-- Placed timing: -0.88 ns at detailed placement against -0.36 ns (R7).
-- The ECO revision: run on R7's base only, with R7's misses and one antenna net of its own; its sign-off was stopped by the out-of-memory killer before DRC, LVS, clocks and IR drop ended, and has no verdict. Release 1.0 is not marked, since neither revision signs off.
-- Two surviving mutants in R7's draw (24 and 94). Both are argued equivalent, not proved, in `tb/equivalent_mutants.rst`.
+- Proof from a clean checkout: R9 passed as a staged run (R7's stages to detailed routing, then
+  58b127e). One `make record` from a clean checkout of today's commit, for both revisions, has not
+  been run; with the sign-off of both revisions side by side it should take about 6 hours on 8
+  threads (flow about 4, sign-off about 2). Release 1.0 waits for it.
+- Register clock spread of 1.365 ns at slow against the aim of about 0.4 ns. Leaf clusters in the
+  macro channels hang on repeater chains, and three settings of the tree builder did not remove
+  the cause (`doc/floorplan.rst`, Clock tree). Setup, port skew and clock-pin slew now pass with it.
+- 105 SRAM nets have a global route in the die margin beside a whole SRAM (R7's global route, which
+  R9 shares); their SRAM inputs meet the slew limit after the routed repair's buffers beside the
+  pins (R9 worst 0.530 ns against 0.595 ns).
+- The tail's read data into the block SRAMs' bit mask (R6's worst path) is no longer among the worst
+  paths; no register was added at the SRAM pins, and no review of such a change was made.
+- Placed timing: -0.88 ns at detailed placement against -0.36 ns (R7's stages).
+- Logic of `u_setup` stands on both sides of lane 0's block0 SRAM, and nets between the two parts
+  route round the SRAM's east end (R8's worst path, 98.6 fF against 39.3 fF estimated). The routed
+  repair now gives such stages drive; the placement itself was not changed.
+- The routed repair's hold estimate parted from the next extraction by 106 ps in R9's first round
+  (setup within 19 ps in every round); later rounds closed it.
+- Two surviving mutants (24 and 94). Both are argued equivalent, not proved, in
+  `tb/equivalent_mutants.rst`.
 - The lock's `cells` value misstates the specification (above).
+- The ECO database's port-register check: `vtx_list[1]`'s two registers stand 310.8 um from their
+  pin on the north edge against the check's 300 um (R8's and R9's ECO). The ECO may not move a
+  register; the base would have to place them nearer the west end of the north edge.
+- CI took 1,474 s on ce61b95 (about 25 minutes against the aim of about 20);
+  global placement with its timing-driven mode is most of it. A CI placement without the
+  routability-driven mode was tried and took 1,234 s of placement at 2 threads; without the
+  timing-driven mode too it took 151 s but gave 44.8% utilization at global placement, under the
+  floorplan check's 45%, so neither was taken.
