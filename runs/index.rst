@@ -380,7 +380,7 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 0
      - +0.052 by an own extraction
      - 0 in the incremental routes
-     - three antenna rounds to 0 nets; sign-off antenna, LVS and routing clean, DRC not finished when recorded
+     - three antenna rounds to 0 nets; sign-off DRC (density not checked), LVS, routing and antenna clean; SIGNOFF PASS
      - 36 of 67,129 other cells changed
      - 51.2% routed
      - R9: routed repair on re-annotated parasitics

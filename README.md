@@ -6,7 +6,7 @@ LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU
 
 The congestion map at global route is `doc/images/congestion_r7.png` (drawn by the flow, scaled by `scripts/layout_picture.py`); R9 shares R7's stages up to detailed routing, so its global route is R7's.
 
-**Status: the base revision `lobster_bin` gives SIGNOFF PASS in run R9; the release is not signed off.** The RTL is complete, meets the throughput and latency goals, passes its testbench, coverage and mutant thresholds, and is **frozen at commit 58ddc1f**. R9 takes R7's stages up to detailed routing (a clean clone of 27bfbc4 on the locked outline of 3,316.8 x 2,073 um) and runs the rest with commit 58b127e, whose routed repair re-annotates extracted parasitics after each pass and gives drive to weak stages of failing paths; `signoff run signoff/lobster_bin.toml --record` then gave **SIGNOFF PASS lobster_bin: 29 passed**, and the own checks pass (`runs/r9_reannotation.rst`). R9 is not one `make record` from a clean checkout: its first stages ran at 27bfbc4, and `git diff` shows no change since then in the RTL, the base constraints or any flow script that those stages use, but no rebuild has shown that they give the same database. The ECO revision `lobster_bin_eco` ran on R9's final database; its sign-off with `--record` had passed 28 groups, with slack, electrical, antenna, frozen, equivalence, LVS, clocks and IR drop among them, and its DRC was still running when this was written (06:35 UTC), so it has no verdict yet. Release 1.0 is not marked: it needs both revisions to pass in one `make record` from a clean checkout, followed by `signoff run --release` for each, and that run has not been made. The targets below are R9's. Records are in `runs/`, and `signoff/pending` is empty.
+**Status: both revisions give SIGNOFF PASS in run R9 (`lobster_bin` and `lobster_bin_eco`); the release is not signed off.** The RTL is complete, meets the throughput and latency goals, passes its testbench, coverage and mutant thresholds, and is **frozen at commit 58ddc1f**. R9 takes R7's stages up to detailed routing (a clean clone of 27bfbc4 on the locked outline of 3,316.8 x 2,073 um) and runs the rest with commit 58b127e, whose routed repair re-annotates extracted parasitics after each pass and gives drive to weak stages of failing paths; `signoff run signoff/lobster_bin.toml --record` then gave **SIGNOFF PASS lobster_bin: 29 passed**, and the own checks pass (`runs/r9_reannotation.rst`). R9 is not one `make record` from a clean checkout: its first stages ran at 27bfbc4, and `git diff` shows no change since then in the RTL, the base constraints or any flow script that those stages use, but no rebuild has shown that they give the same database. The ECO revision `lobster_bin_eco` ran on R9's final database, and its sign-off with `--record` gave **SIGNOFF PASS lobster_bin_eco: 30 passed**; one own check of the ECO database misses (port registers, below). Release 1.0 is not marked: it needs both revisions to pass in one `make record` from a clean checkout, followed by `signoff run --release` for each, and that run has not been made. The targets below are R9's. Records are in `runs/`, and `signoff/pending` is empty.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -82,7 +82,7 @@ After netlist freeze the top level moves the geometry engine, which puts the ver
 
 `scripts/check_eco.tcl` compares the ECO's database with the base's. It fails on any clock-tree cell, clock net or flip-flop added, removed, resized or moved, on a clock net whose pins changed, on a moved pin other than `vtx_*`, on a changed outline, and when more than 5% of the other cells are added, removed, resized or moved. The detailed router reworks short pieces of some untouched clock nets where it repairs spacing beside a rerouted net. The check reports how many and their change of length, and does not count them as a change of the tree, since their driver and sinks stay. `make check-eco-bad` moves one flip-flop in a copy (`tests/cases/eco_bad.tcl`) and expects the check to fail. The sign-off configuration `signoff/lobster_bin_eco.toml` has the ECO's locked limits, the base's modes, crossings and exceptions, and a `[frozen]` table that holds the logic, the clock tree, the outline and the pins to the base's final database, with the vertex pins excepted. Its equivalence check proves the ECO's netlist against the frozen RTL.
 
-The ECO ran on R9's final database (`make eco FLOW_THREADS=8` at commit a096f8d, 04:20 to 05:13 including three antenna rounds, 22, 3 and 2 nets, then none). At its start, on the base's layout with the ECO revision's SDC, the vertex inputs had +0.84 ns against 3.6 ns, `vtx_ready` +2.08 ns, the handoff outputs +1.13 ns against 4.0 ns, and `rnd_ready` into `u_list_ctrl.rnd_tile[0]` -0.11 ns; with the vertex pins on the north edge the vertex inputs had +0.88 ns. Its repair resized two cells and left +0.033 ns setup and +0.052 ns hold by its estimate (vertex inputs +0.76 ns, handoff outputs +1.13 ns). An extraction of the ECO's final database in an own session (the flow's extraction script, capacitance scaled as sign-off scales it, the ECO's SDC) read +0.0328 ns setup and +0.0522 ns hold with no slew, capacitance or fanout violation. The second `repair_design` of the ECO stopped at RSZ-0074 on a net whose global route reached 1 of its 8 pins; the script reports that and goes on, and nothing stood over a limit after it. The ECO's sign-off (`signoff run signoff/lobster_bin_eco.toml -j 6 --out build/signoff/eco --record`) had passed 28 groups by 06:35 UTC: lock, design, size, structure, placement, bench, antenna (0 nets), grid, crossings, coverage, equivalence, parasitics, electrical (19 of 19), macros, slack (42 of 42: setup +0.0677 ns slow and +1.422 ns fast, hold +0.2555 ns slow and +0.0522 ns fast), corners, frozen (5 of 5), exceptions, constraints, clocks, SDC, power, routing, IR drop, gate simulation, LVS, mutants and RTL. Its DRC was still running then, so the ECO revision has no verdict yet.
+The ECO ran on R9's final database (`make eco FLOW_THREADS=8` at commit a096f8d, 04:20 to 05:13 including three antenna rounds, 22, 3 and 2 nets, then none). At its start, on the base's layout with the ECO revision's SDC, the vertex inputs had +0.84 ns against 3.6 ns, `vtx_ready` +2.08 ns, the handoff outputs +1.13 ns against 4.0 ns, and `rnd_ready` into `u_list_ctrl.rnd_tile[0]` -0.11 ns; with the vertex pins on the north edge the vertex inputs had +0.88 ns. Its repair resized two cells and left +0.033 ns setup and +0.052 ns hold by its estimate (vertex inputs +0.76 ns, handoff outputs +1.13 ns). An extraction of the ECO's final database in an own session (the flow's extraction script, capacitance scaled as sign-off scales it, the ECO's SDC) read +0.0328 ns setup and +0.0522 ns hold with no slew, capacitance or fanout violation. The second `repair_design` of the ECO stopped at RSZ-0074 on a net whose global route reached 1 of its 8 pins; the script reports that and goes on, and nothing stood over a limit after it. The ECO's sign-off (`signoff run signoff/lobster_bin_eco.toml -j 6 --out build/signoff/eco --record`) gave SIGNOFF PASS lobster_bin_eco: 30 passed (not applicable: rebuilt, levels, faults, record; DRC in 5,290 s): lock, design, size, structure, placement, bench, antenna (0 nets), grid, crossings, coverage, equivalence, parasitics, electrical (19 of 19), macros, slack (42 of 42: setup +0.0677 ns slow and +1.422 ns fast, hold +0.2555 ns slow and +0.0522 ns fast), corners, frozen (5 of 5), exceptions, constraints, clocks, SDC, power, routing, IR drop, gate simulation, LVS, mutants, RTL, DRC and goals. The excerpt is `runs/r9_eco_signoff_excerpt.txt`.
 
 | Figure (R9 ECO, `scripts/check_eco.tcl`) | Value |
 |---|---|
@@ -98,7 +98,7 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
 
 ## Open items
 
-`signoff/pending` is empty after R9; the items below are the project's own aims, the issue's proof
+`signoff/pending` is empty after R9, whose base and ECO sign-offs both pass; the items below are the project's own aims, the issue's proof
 steps and what a probe showed.
 
 - Proof from a clean checkout: R9 passed as a staged run (R7's stages to detailed routing, then
