@@ -39,7 +39,7 @@ increment-check:
 	! cmp -s rtl/lb_increment.v build/increment/lb_increment_bad.v
 	! bash scripts/increment_check.sh build/increment/lb_increment_bad.v > /dev/null
 
-ci: function xcheck increment-check early eco-lock
+ci: function xcheck increment-check port-compare-check early eco-lock
 
 # own checks of the final database: floorplan and scan targets, port registers, clock tree,
 # scan flush through every chain and the four-state reset check; each runs and prints its verdict

@@ -82,12 +82,11 @@ them enters a synchronizer or a bundle qualified by one, so the constraints
 bound the wire delay of each direction to 7.25 ns and set no hold relation.
 Each clock enters at its north pin and is distributed by the block's own tree.
 The timing models carry the insertion delay of that tree, from the pin to the
-earliest and the latest register with the 5% derates. In R7's models it is as
-follows for a rising edge. R9, which signs off, keeps R7's clock tree (its
-stages up to detailed routing are R7's), and its own clock report reads the
-same spread of ``clk`` registers at slow (3.528 to 4.894 ns against R7's 3.523
-to 4.891 ns); R9's models were built by ``make views`` and not read for this
-table.
+earliest and the latest register with the 5% derates. In R9's models, built by
+``make views`` from R9's final database and R9's ECO, it is as follows for a
+rising edge, the same in both revisions, since the ECO keeps the tree. R9 keeps
+R7's clock tree (its stages up to detailed routing are R7's); R7's models read
+the same figures except 3.50 ns for the earliest ``clk`` register at slow.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +95,7 @@ table.
      - ``clk``
      - ``hclk``
    * - ``slow``
-     - 3.50 to 4.95 ns
+     - 3.51 to 4.95 ns
      - 1.30 to 1.45 ns
    * - ``typ``
      - 2.23 to 3.15 ns
@@ -259,8 +258,16 @@ ECO revision's views were built in the same way from the ECO on R7's final
 database, and its ``func`` SDC carries the 3.6 ns vertex and 4.0 ns handoff
 budgets of ``constraints/lobster_bin_eco.sdc``. ``make views FLOW_THREADS=3``
 built both revisions' views again from R9's final database and R9's ECO (eleven
-files each, 14.6 minutes); the check of the port paths against the project's
-constraints was not repeated on them. Each Liberty model is written in a
+files each, 14.6 minutes). ``make views-ports`` repeats the comparison on them:
+for each revision and for the ``slow`` and ``fast`` corners it times every port
+under the project's constraints and under the view's ``func`` SDC, each in a
+session with that corner's parasitics loaded before the SDC, and fails on a port
+more than 2 ps apart or timed under one only. On R9's views all 382 timed ports
+(setup) and 381 (hold) of each revision lie within 1.7 ps at slow and 1.2 ps at
+fast. ``make port-compare-check``, part of CI, shows the comparison failing on a
+list with one port 5 ps apart and a hold check on one side only. On a real
+bad input, the base's views checked against the ECO revision's constraints at
+slow, it fails with 113 ports more than 2 ps apart (``rnd_ready`` 0.70 ns). Each Liberty model is written in a
 session with only its own corner loaded, because with several corners loaded
 the fast model takes the slow corner's clock-to-output and hides hold misses
 at the top level. The models are written from the ``func`` constraints

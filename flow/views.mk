@@ -13,8 +13,28 @@ CAPACITANCE_fast = 0.88
 # The ECO revision differs from the base in its port budgets only, which its own SDC sets.
 ECO_SDC = constraints/lobster_bin_eco.sdc
 
-.PHONY: views views-base views-eco
+.PHONY: views views-base views-eco views-ports views-ports-base views-ports-eco
 views: views-base views-eco
+
+# The views' func SDC against the project's constraints: the worst setup and hold slack at every
+# port of the final database, with one corner loaded as sign-off times the block, under each of the
+# two; fails on any port more than PORT_TOLERANCE ns apart at either corner.
+PORT_CORNERS = slow fast
+PORT_TOLERANCE = 0.002
+views-ports: views-ports-base views-ports-eco
+
+# the comparison on short lists: one within the tolerance passes, and one with a port 5 ps apart
+# and a hold check on one side only fails with both named
+.PHONY: port-compare-check
+port-compare-check:
+	mkdir -p build/ports
+	awk -v tol=$(PORT_TOLERANCE) -v label=good -f scripts/port_slack_compare.awk \
+	    tests/cases/port_slack_project.txt tests/cases/port_slack_view_good.txt
+	! awk -v tol=$(PORT_TOLERANCE) -v label=bad -f scripts/port_slack_compare.awk \
+	    tests/cases/port_slack_project.txt tests/cases/port_slack_view_bad.txt > build/ports/bad.txt
+	grep -q '^bad: rst_n hold timed on one side only' build/ports/bad.txt
+	grep -q '^bad: setup 5 ports timed, 1 more than 0.002 ns apart' build/ports/bad.txt
+	grep -q '^bad: FAIL' build/ports/bad.txt
 
 # A session that stops leaves no half-written view behind.
 .DELETE_ON_ERROR:
@@ -66,6 +86,19 @@ $$(addprefix $$($(1)_STEM)_,$(VIEW_MODES:=.sdc)): $$($(1)_STEM)_%.sdc: $$($(1)_R
 $$(addprefix $$($(1)_STEM)_,$(VIEW_CORNERS:=.lib)): $$($(1)_STEM)_%.lib: $$($(1)_RESULTS)/6_final.odb \
         $$($(1)_STEM)_%.spef $$($(1)_STEM)_func.sdc flow/view_model.tcl
 	$$($(1)_RUN) CORNERS=$$* RUN_SCRIPT=$(CURDIR)/flow/view_model.tcl RUN_LOG_NAME_STEM=view_model_$$*
+
+views-ports-$(2): $$($(1)_STEM)_func.sdc $$(addprefix $$($(1)_STEM)_,$(PORT_CORNERS:=.spef))
+	status=0; for corner in $(PORT_CORNERS); do \
+	    for side in project view; do \
+	        sdc=$$$$([ $$$$side = project ] && echo $(abspath $(if $(3),$(3),$(VIEW_SDC))) || echo $$(abspath $$<)); \
+	        SIGNOFF_MODE=func $$($(1)_RUN) CORNERS=$$$$corner LB_PORTS_SDC=$$$$sdc \
+	            LB_PORTS_OUT=$$(abspath $$($(1)_STEM))_ports_$$$${side}_$$$$corner.txt \
+	            RUN_SCRIPT=$(CURDIR)/flow/view_ports.tcl RUN_LOG_NAME_STEM=view_ports_$$$${side}_$$$$corner \
+	            > /dev/null || exit 1; \
+	    done; \
+	    awk -v tol=$(PORT_TOLERANCE) -v label="$(1) $$$$corner" -f scripts/port_slack_compare.awk \
+	        $$($(1)_STEM)_ports_project_$$$$corner.txt $$($(1)_STEM)_ports_view_$$$$corner.txt || status=1; \
+	done; exit $$$$status
 endef
 
 $(eval $(call revision_views,lobster_bin,base,))

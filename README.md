@@ -48,7 +48,7 @@ The locked `cells` value is 64,000, twice the specification's 32,000, and the si
 | `constraints/` | SDC for the `func` and `shift` modes, and the ECO revision's SDC |
 | `flow/` | ORFS configuration and hooks: floorplan, power grid, scan, clock tree, routed repair, hand-off views |
 | `eco/` | the ECO revision's script and its make rules |
-| `scripts/` | own checks: floorplan targets, scan flush, four-state reset, clock report, cell counts, ECO changes, channel count, layout picture |
+| `scripts/` | own checks: floorplan targets, scan flush, four-state reset, clock report, cell counts, ECO changes, channel count, port-slack comparison of the views, layout picture |
 | `signoff/` | sign-off configurations of both revisions, locked limits, `signoff/pending` |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | runs table and run records |
@@ -59,7 +59,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 ## Use
 
-The test command, run by CI, is `make -j 3 ci`: the lock, design, bench, coverage and mutant checks of `signoff`, the four-state reset check, the equivalence proof of the lookahead increment (`scripts/increment_check.sh`, also run on a copy made bad by `tests/cases/lb_increment_bad.sed`, where it must fail), the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the lock check of the ECO revision's configuration.
+The test command, run by CI, is `make -j 3 ci`: the lock, design, bench, coverage and mutant checks of `signoff`, the four-state reset check, the equivalence proof of the lookahead increment (`scripts/increment_check.sh`, also run on a copy made bad by `tests/cases/lb_increment_bad.sed`, where it must fail), the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, the port-slack comparison on its short test lists (`make port-compare-check`, which must fail on the bad list), and the lock check of the ECO revision's configuration.
 
 | Command | Does |
 |---|---|
@@ -72,6 +72,8 @@ The test command, run by CI, is `make -j 3 ci`: the lock, design, bench, coverag
 | `make eco` | the ECO revision from the base's final database, as the flow variant `eco` |
 | `make eco-signoff` | `make eco`, then `signoff` on `signoff/lobster_bin_eco.toml`, `make check-eco` and `make check-eco-bad` |
 | `make views`, `views-base`, `views-eco` | the hand-off views of both revisions, or of one, each in `build/views/REVISION` from its final database: GDS, LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and an SDC for each mode (LOBSTER-BIN integration notes, Views) |
+| `make views-ports`, `views-ports-base`, `views-ports-eco` | each port's worst setup and hold slack at slow and fast under the project's constraints and under the view's `func` SDC, with one corner loaded as sign-off times the block; fails on a port more than 2 ps apart |
+| `make port-compare-check` | that comparison on the short lists in `tests/cases/`, passing on the good one and failing on the bad one |
 | `make model` | the Murphi models (outside CI) |
 
 ## ECO revision
