@@ -384,3 +384,17 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 36 of 67,129 other cells changed
      - 51.2% routed
      - R9: routed repair on re-annotated parasitics
+   * - R10
+     - 58ddc1f
+     - clean checkout of 71d5dd3: ``make flow-finish`` (8 threads, 10,812 s), ``make record
+       THREADS=16`` (base sign-off and own checks; the ECO's sign-off killed by the out-of-memory
+       killer and run again alone with ``--record``), then ``--release`` for both revisions
+     - +0.0677 at sign-off (databases equal to R9's)
+     - 0 at sign-off
+     - met at sign-off (+0.052 fast)
+     - 0
+     - sign-off DRC, LVS, routing and antenna clean; SIGNOFF PASS for both revisions, with and
+       without ``--release``
+     - 89,753 routed without fillers
+     - 51.2% routed
+     - R10: both revisions from a clean checkout, and the release runs
