@@ -111,7 +111,7 @@ steps and what a probe showed.
   R9 shares); their SRAM inputs meet the slew limit after the routed repair's buffers beside the
   pins (R9 worst 0.530 ns against 0.595 ns).
 - The tail's read data into the block SRAMs' bit mask (R6's worst path) is no longer among the worst
-  paths; no register was added at the SRAM pins, and no review of such a change was made.
+  paths (an own session on R10's database with the release run's slow parasitics: `rd_data` registers to `A_BM` +1.240 ns in lane 1, +0.462 ns at worst in lane 3; the worst `A_BM` pin of all, +0.147 ns in lane 2, starts at `u_lane2.append_older`); no register was added at the SRAM pins, and no review of such a change was made.
 - Placed timing: -0.88 ns at detailed placement against -0.36 ns (R7's stages).
 - Logic of `u_setup` stands on both sides of lane 0's block0 SRAM, and nets between the two parts
   route round the SRAM's east end (R8's worst path, 98.6 fF against 39.3 fF estimated). The routed
