@@ -124,8 +124,9 @@ steps and what a probe showed.
 - The ECO database's port-register check: `vtx_list[1]`'s two registers stand 310.8 um from their
   pin on the north edge against the check's 300 um (R8's and R9's ECO). The ECO may not move a
   register; the base would have to place them nearer the west end of the north edge.
-- CI took 1,474 s on ce61b95 (about 25 minutes against the aim of about 20);
-  global placement with its timing-driven mode is most of it. A CI placement without the
+- CI took 1,698 s at the landing of 027e272 (1,474 s on ce61b95), about 28 minutes against the
+  aim of about 20; global placement with its timing-driven mode is most of it (921 s of
+  `global_placement` in R10's flow, 907 to 1,264 s in own timings of `make ci` beside other runs). A CI placement without the
   routability-driven mode was tried and took 1,234 s of placement at 2 threads; without the
   timing-driven mode too it took 151 s but gave 44.8% utilization at global placement, under the
   floorplan check's 45%, so neither was taken.
