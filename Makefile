@@ -3,7 +3,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/lobster_bin.toml
 THREADS ?= 8
 
-.PHONY: all ci bench function early model signoff record clean xcheck increment-check
+.PHONY: all ci bench function early model signoff record clean xcheck increment-check mutant-proofs mutant-proofs-bad
 all: ci
 
 include flow/flow.mk
@@ -39,7 +39,27 @@ increment-check:
 	! cmp -s rtl/lb_increment.v build/increment/lb_increment_bad.v
 	! bash scripts/increment_check.sh build/increment/lb_increment_bad.v > /dev/null
 
-ci: function xcheck increment-check port-compare-check early eco-lock
+# sequential equivalence of the sign-off's surviving mutants to the design, and the proof seen to
+# fail on a bad mutation at the same cell; a time-out, an error or an unproven point fails
+MUTANTS = 24 94
+MUTANT_LIMIT = 300
+MUTANT_PROOF = timeout $(MUTANT_LIMIT) yosys -q -c scripts/mutant_proofs.tcl --
+.PHONY: $(MUTANTS:%=mutant-proof-%) $(MUTANTS:%=mutant-proof-%-bad)
+
+mutant-proofs: $(MUTANTS:%=mutant-proof-%)
+
+mutant-proofs-bad: $(MUTANTS:%=mutant-proof-%-bad)
+
+$(MUTANTS:%=mutant-proof-%): mutant-proof-%:
+	mkdir -p build/mutants
+	$(MUTANT_PROOF) $* || { [ $$? = 124 ] && echo "FAIL mutant $*: no verdict in $(MUTANT_LIMIT) s"; exit 1; }
+
+$(MUTANTS:%=mutant-proof-%-bad): mutant-proof-%-bad:
+	mkdir -p build/mutants
+	! $(MUTANT_PROOF) $* tests/cases/mutant_$*_bad.tcl > build/mutants/$*_bad.txt 2>&1
+	grep "^FAIL mutant $*: .* unproven" build/mutants/$*_bad.txt
+
+ci: function xcheck increment-check port-compare-check early eco-lock mutant-proofs mutant-proofs-bad
 
 # own checks of the final database: floorplan and scan targets, port registers, clock tree,
 # scan flush through every chain and the four-state reset check; each runs and prints its verdict
