@@ -40,10 +40,11 @@ increment-check:
 	! bash scripts/increment_check.sh build/increment/lb_increment_bad.v > /dev/null
 
 # sequential equivalence of the sign-off's surviving mutants to the design, and the proof seen to
-# fail on a bad mutation at the same cell; a time-out, an error or an unproven point fails
+# fail on a bad mutation at the same cell; a time-out, an error or an unproven point fails, and each
+# proof runs on one thread, so make -j sets how many threads are used
 MUTANTS = 24 94
 MUTANT_LIMIT = 300
-MUTANT_PROOF = timeout $(MUTANT_LIMIT) yosys -q -c scripts/mutant_proofs.tcl --
+MUTANT_PROOF = YOSYS_MAX_THREADS=1 timeout $(MUTANT_LIMIT) yosys -q -c scripts/mutant_proofs.tcl
 .PHONY: $(MUTANTS:%=mutant-proof-%) $(MUTANTS:%=mutant-proof-%-bad)
 
 mutant-proofs: $(MUTANTS:%=mutant-proof-%)
@@ -52,11 +53,11 @@ mutant-proofs-bad: $(MUTANTS:%=mutant-proof-%-bad)
 
 $(MUTANTS:%=mutant-proof-%): mutant-proof-%:
 	mkdir -p build/mutants
-	$(MUTANT_PROOF) $* || { [ $$? = 124 ] && echo "FAIL mutant $*: no verdict in $(MUTANT_LIMIT) s"; exit 1; }
+	$(MUTANT_PROOF) -l build/mutants/$*.log -- $* || { [ $$? = 124 ] && echo "FAIL mutant $*: no verdict in $(MUTANT_LIMIT) s"; exit 1; }
 
 $(MUTANTS:%=mutant-proof-%-bad): mutant-proof-%-bad:
 	mkdir -p build/mutants
-	! $(MUTANT_PROOF) $* tests/cases/mutant_$*_bad.tcl > build/mutants/$*_bad.txt 2>&1
+	! $(MUTANT_PROOF) -l build/mutants/$*_bad.log -- $* tests/cases/mutant_$*_bad.tcl > build/mutants/$*_bad.txt 2>&1
 	grep "^FAIL mutant $*: .* unproven" build/mutants/$*_bad.txt
 
 ci: function xcheck increment-check port-compare-check early eco-lock mutant-proofs mutant-proofs-bad

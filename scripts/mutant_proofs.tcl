@@ -170,7 +170,13 @@ puts $channel [join [dict get $mutant blacklist] \n]
 close $channel
 yosys equiv_make -blacklist $blacklist gold gate equiv
 yosys hierarchy -top equiv
+
+# Logic that is alike in both copies is merged, so only points that differ in structure reach
+# the solver. The points are kept first because opt_clean drops those that nothing reads.
+yosys setattr -set keep 1 t:\$equiv
 yosys opt_merge
+yosys opt_clean
+yosys tee -q -o [file join $work merged.txt] equiv_status
 yosys equiv_simple
 yosys tee -q -o [file join $work simple.txt] equiv_status
 
