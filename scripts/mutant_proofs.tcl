@@ -183,7 +183,7 @@ yosys tee -q -o [file join $work simple.txt] equiv_status
 # Cells of the kit have no SAT model. Leaving them out of the induction only frees their
 # outputs, which can make the proof fail but never pass wrongly.
 if {[dict get $mutant induction]} {
-    yosys equiv_induct -seq 2 * t:sg13g2_* %d t:RM_IHPSG13_* %d
+    yosys equiv_induct -seq 1 * t:sg13g2_* %d t:RM_IHPSG13_* %d
 }
 
 set status_file [file join $work status.txt]
