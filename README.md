@@ -28,7 +28,7 @@ The congestion map at global route is `doc/images/congestion_r7.png` (drawn by t
 | Outline | 1.6:1, die 6,840,000 to 6,910,000 um2 | 3,316.8 x 2,073 um, 6,875,726 um2, core inset about 20 um | R9 sign-off (goals) |
 | Static IR drop | 3% per rail | 0.552% VDD, 0.408% VSS at 140.4 mW (typical, workload) | R9 and R10 sign-off |
 | Coverage | 90% of lines and branches | 99.8% lines (1,222 of 1,224), 99.6% branches (513 of 515) | R9 and R10 sign-off |
-| Mutants | 85% of all, 70% in control | all 29 of 30 (96.7%, 1 set aside by rule); control 19 of 20 (95%); survivors 24 (`u_parser.margin_last[8]` stuck at 0) and 94 (`u_setup.stage_two` stuck at 1), argued equivalent in `tb/equivalent_mutants.rst` | R9 and R10 sign-off |
+| Mutants | 85% of all, 70% in control | all 29 of 30 (96.7%, 1 set aside by rule); control 19 of 20 (95%); survivors 24 (`u_parser.margin_last[8]` stuck at 0) and 94 (`u_setup.stage_two` stuck at 1), both proved equivalent to the design (`tb/equivalent_mutants.rst`) | R9 and R10 sign-off; `make mutant-proofs` at 154fce8 |
 | DRC, LVS | clean | clean (DRC in 5,380 s; density rules not checked) | R9 and R10 sign-off |
 
 The design is flat, so the flat timing across levels that the requirements ask of a hierarchy has nothing to judge.
@@ -42,13 +42,13 @@ The locked `cells` value is 64,000, twice the specification's 32,000, and the si
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file, top `lobster_bin` |
-| `tb/` | self-checking testbench (twelve runs) and `tb/pending` |
+| `tb/` | self-checking testbench (twelve runs), `tb/pending`, and the setup probe and reasoning of the mutant proofs |
 | `model/` | Python reference model, Murphi models of the list protocol and the lane pipeline |
 | `tests/cases/` | generated vertex streams with the model's expected lists, and their generator; bad inputs for the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes, and the ECO revision's SDC |
 | `flow/` | ORFS configuration and hooks: floorplan, power grid, scan, clock tree, routed repair, hand-off views |
 | `eco/` | the ECO revision's script and its make rules |
-| `scripts/` | own checks: floorplan targets, scan flush, four-state reset, clock report, cell counts, ECO changes, channel count, port-slack comparison of the views, layout picture |
+| `scripts/` | own checks: floorplan targets, scan flush, four-state reset, clock report, cell counts, ECO changes, channel count, port-slack comparison of the views, mutant proofs, layout picture |
 | `signoff/` | sign-off configurations of both revisions, locked limits, `signoff/pending` |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | runs table and run records |
@@ -59,13 +59,15 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 ## Use
 
-The test command, run by CI, is `make -j 3 ci`: the lock, design, bench, coverage and mutant checks of `signoff`, the four-state reset check, the equivalence proof of the lookahead increment (`scripts/increment_check.sh`, also run on a copy made bad by `tests/cases/lb_increment_bad.sed`, where it must fail), the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, the port-slack comparison on its short test lists (`make port-compare-check`, which must fail on the bad list), and the lock check of the ECO revision's configuration.
+The test command, run by CI, is `make -j 3 ci`: the lock, design, bench, coverage and mutant checks of `signoff`, the four-state reset check, the equivalence proof of the lookahead increment (`scripts/increment_check.sh`, also run on a copy made bad by `tests/cases/lb_increment_bad.sed`, where it must fail), the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, the port-slack comparison on its short test lists (`make port-compare-check`, which must fail on the bad list), the lock check of the ECO revision's configuration, and the equivalence proofs of the two surviving mutants (`make mutant-proofs`, also run on bad mutations from `tests/cases/`, where they must fail).
 
 | Command | Does |
 |---|---|
 | `make ci` | the CI checks above |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make increment-check` | the equivalence proof of `rtl/lb_increment.v` against + 1, and its failure on the bad copy |
+| `make mutant-proofs` | the proofs that mutants 24 and 94 are equivalent to the design, one thread each (`scripts/mutant_proofs.tcl`, 44 s with `-j2` at 154fce8) |
+| `make mutant-proofs-bad` | the same proofs on the bad mutations in `tests/cases/`, which must leave points unproven |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-route`, `flow-finish` | one flow stage each, from the saved database of the stage before |
 | `make signoff` | the whole flow to GDS, then `signoff` on the result and the own checks beside the ECO revision (its flow, sign-off and check), each side with half of `THREADS`; the base side's output is in `build/signoff/base.log` |
 | `make record` | as `make signoff`, with `--record` for both revisions |
@@ -118,8 +120,9 @@ steps and what a probe showed.
   repair now gives such stages drive; the placement itself was not changed.
 - The routed repair's hold estimate parted from the next extraction by 106 ps in R9's first round
   (setup within 19 ps in every round); later rounds closed it.
-- Two surviving mutants (24 and 94). Both are argued equivalent, not proved, in
-  `tb/equivalent_mutants.rst`.
+- The two surviving mutants (24 and 94) are proved equivalent to the design from a common first
+  cycle with reset asserted or all registers at zero, which the proofs take as given, and with the
+  kit's SRAM and clock-gate cells as black boxes (`tb/equivalent_mutants.rst`).
 - The lock's `cells` value misstates the specification (above).
 - The ECO database's port-register check: `vtx_list[1]`'s two registers stand 310.8 um from their
   pin on the north edge against the check's 300 um (R8's and R9's ECO). The ECO may not move a
@@ -129,4 +132,5 @@ steps and what a probe showed.
   `global_placement` in R10's flow, 907 to 1,264 s in own timings of `make ci` beside other runs). A CI placement without the
   routability-driven mode was tried and took 1,234 s of placement at 2 threads; without the
   timing-driven mode too it took 151 s but gave 44.8% utilization at global placement, under the
-  floorplan check's 45%, so neither was taken.
+  floorplan check's 45%, so neither was taken. The mutant proofs, added to CI later, took 44 s
+  alone with `make -j2 mutant-proofs mutant-proofs-bad` at 154fce8; CI with them has not been timed.
