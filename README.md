@@ -102,8 +102,7 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
 
 ## Open items
 
-`signoff/pending` is empty after R9, whose base and ECO sign-offs both pass; the items below are the project's own aims, the issue's proof
-steps and what a probe showed.
+`signoff/pending` is empty after R9, whose base and ECO sign-offs both pass; the items below are the project's own aims and what a probe showed.
 
 - `make record` did not end in one piece: with `THREADS=16` (8 threads a side) the base's and the ECO's sign-offs together ran out of the machine's 47 GB, and the ECO's sign-off was run again by its own command (R10). `make record` at its default `THREADS=8` has not been run end to end.
 - Register clock spread of 1.365 ns at slow against the aim of about 0.4 ns. Leaf clusters in the
