@@ -264,7 +264,9 @@ under the project's constraints and under the view's ``func`` SDC, each in a
 session with that corner's parasitics loaded before the SDC, and fails on a port
 more than 2 ps apart or timed under one only. On R9's views all 382 timed ports
 (setup) and 381 (hold) of each revision lie within 1.7 ps at slow and 1.2 ps at
-fast. ``make port-compare-check``, part of CI, shows the comparison failing on a
+fast. R11, the release run, built both revisions' views again from a clean
+checkout, and every file but the GDS and parasitics was compared with R9's and
+found equal, with the same port comparison. ``make port-compare-check``, part of CI, shows the comparison failing on a
 list with one port 5 ps apart and a hold check on one side only. On a real
 bad input, the base's views checked against the ECO revision's constraints at
 slow, it fails with 113 ports more than 2 ps apart (``rnd_ready`` 0.70 ns). Each Liberty model is written in a
