@@ -398,3 +398,17 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 89,753 routed without fillers
      - 51.2% routed
      - R10: both revisions from a clean checkout, and the release runs
+   * - R11
+     - 58ddc1f
+     - clean checkout of 027e272: ``make record`` at its default ``THREADS=8`` (flow 13,105 s,
+       then both revisions' sign-off and own checks side by side), ``--release`` for both revisions
+       and both revisions' views beside it
+     - +0.0677 at sign-off (databases equal to R10's)
+     - 0 at sign-off
+     - met at sign-off (+0.052 fast)
+     - 0
+     - sign-off DRC, LVS, routing and antenna clean; SIGNOFF PASS for both revisions in one
+       ``make record``, and with ``--release``
+     - 89,753 routed without fillers
+     - 51.2% routed
+     - R11: make record in one piece

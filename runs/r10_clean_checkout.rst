@@ -68,8 +68,8 @@ Sign-off of the base
 
     SIGNOFF PASS lobster_bin: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Its record left ``runs/signoff.csv`` unchanged: every figure equals R9's. The excerpt,
-``runs/r10_signoff_excerpt.txt`` (``scripts/signoff_excerpt.py``), equals R9's but for the run's
+Its record left ``runs/signoff.csv`` unchanged: every figure equals R9's. Its excerpt,
+made by ``scripts/signoff_excerpt.py``, equalled R9's but for the run's
 name. Setup +0.0677 ns slow, +0.958 ns typical, +1.422 ns fast; hold +0.052 ns fast, +0.256 ns
 slow; IR drop 0.552% on ``VDD`` and 0.408% on ``VSS`` at 140.4 mW.
 
@@ -104,7 +104,7 @@ build/signoff/eco --record`` (DRC 4,292 s)::
 
     SIGNOFF PASS lobster_bin_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Its record also left ``runs/signoff.csv`` unchanged. Excerpt: ``runs/r10_eco_signoff_excerpt.txt``.
+Its record also left ``runs/signoff.csv`` unchanged. R11's excerpts, which equal R10's but for the run's name, replace them in ``runs/``.
 The excerpts of R9's two sign-offs were removed, since R10's carry the same lines. So both
 revisions signed off from one clean checkout, but not within one ``make record``: the ECO side's
 sign-off is a second command.

@@ -76,10 +76,18 @@ Sign-off of the ECO revision
 
 ``make eco`` ran inside the target from 18:50 to about 20:09 at 4 threads, with three antenna
 rounds as in R10. Its sign-off, ``signoff run signoff/lobster_bin_eco.toml -j 4 --out
-build/signoff/eco --record``, started at 20:09. At 21:20 its lock, design, size, structure, bench,
-antenna, crossings, grid, equivalence, parasitics, electrical, slack, corners, frozen, placement,
-coverage, exceptions, constraints, clocks, SDC, macros, routing, power and LVS groups had passed,
-and DRC was still running.
+build/signoff/eco --record``, ran from 20:09 to 21:47 (DRC 5,888 s)::
+
+    SIGNOFF PASS lobster_bin_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its record also left ``runs/signoff.csv`` unchanged, and its excerpt
+``runs/r11_eco_signoff_excerpt.txt`` equals R10's apart from the run's name. The ECO's own checks
+gave R10's results: ``check-eco`` PASS (36 of 67,129 other cells, 0.05%, and no clock-tree cell,
+clock net or flip-flop changed), ``check-eco-bad`` failing as it must, the floorplan check 7 of 7
+with the vertex pins north, and the port-register check failing rule ``vtx`` (``vtx_list[1]``
+310.8 um against 300 um, ``vtx_north`` 224.9 um passing). ``make record`` ended at 21:48 with exit
+status 2 because of that one own check. Both revisions thus gave SIGNOFF PASS with ``--record``
+in one ``make record`` from a clean checkout.
 
 Release runs
 ------------

@@ -191,8 +191,8 @@ DRC took 5,290 s. The groups passed: lock, design, size, structure, placement, b
 grid, crossings, coverage, equivalence, parasitics, electrical (19 of 19), macros, slack (42 of
 42; setup +0.0677 ns slow, +1.422 ns fast; hold +0.2555 ns slow, +0.0522 ns fast), corners,
 frozen (5 of 5), exceptions, constraints, clocks, SDC, power, routing, IR drop, gate simulation,
-LVS, mutants, RTL, DRC and goals. Excerpts of both sign-offs: ``runs/r10_signoff_excerpt.txt`` and
-``runs/r10_eco_signoff_excerpt.txt`` (``scripts/signoff_excerpt.py``).
+LVS, mutants, RTL, DRC and goals. Excerpts of R11's sign-offs, which carry the same figures: ``runs/r11_signoff_excerpt.txt`` and
+``runs/r11_eco_signoff_excerpt.txt`` (``scripts/signoff_excerpt.py``).
 
 Own checks of the ECO database (the commands of ``make eco-signoff`` after the sign-off, run by
 hand): ``check-eco`` PASS; ``check-eco-bad`` fails as it must; floorplan check 7 of 7 with the vertex

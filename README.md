@@ -6,30 +6,30 @@ LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU
 
 The congestion map at global route is `doc/images/congestion_r7.png` (drawn by the flow, scaled by `scripts/layout_picture.py`); R9 shares R7's stages up to detailed routing, so its global route is R7's.
 
-**Status: release 1.0 is signed off at commit 71d5dd3, run R10.** Both revisions give SIGNOFF PASS from a clean checkout of 71d5dd3 with an empty build folder (`runs/r10_clean_checkout.rst`): `make record THREADS=16` gave **SIGNOFF PASS lobster_bin: 29 passed** with every own check passing (floorplan and scan targets, port registers, clock report, scan flush, four-state reset), and, after its ECO sign-off was killed by the out-of-memory killer beside the base's DRC, `signoff run signoff/lobster_bin_eco.toml -j 4 --record` on the same build gave **SIGNOFF PASS lobster_bin_eco: 30 passed**. Both records left `runs/signoff.csv` unchanged. The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R10's databases are R9's byte for byte (the same MD5 of `5_2_route.odb`, `6_final.odb` and `6_final.v` for the base, and of the ECO's `6_final.odb`), so every figure below, measured on R9, is R10's. The RTL is complete, meets the throughput and latency goals, passes its testbench, coverage and mutant thresholds, and is **frozen at commit 58ddc1f**. One own check of the ECO database misses (port registers, below), and the own aims listed under Open items remain. Records are in `runs/`, and `signoff/pending` is empty.
+**Status: release 1.0 is signed off at commit 027e272, run R11.** One `make record` from a clean checkout of 027e272 with an empty build folder, at its default `THREADS=8` (`runs/r11_make_record.rst`), rebuilt both revisions to GDS and gave **SIGNOFF PASS lobster_bin: 29 passed** and **SIGNOFF PASS lobster_bin_eco: 30 passed**, with both records leaving `runs/signoff.csv` unchanged. Every own check of the base passed (floorplan and scan targets, port registers, clock report, scan flush, four-state reset), and so did the ECO's change check. The target still exits with an error, because the ECO database's port-register check misses (below). The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R11's databases are R9's and R10's byte for byte (the same MD5 of `5_2_route.odb`, `6_final.odb` and `6_final.v` for the base, and of the ECO's `6_final.odb` and `6_final.v`), so every figure below, measured on R9, is R11's. R10, a clean checkout of 71d5dd3, gave the same verdicts, with the ECO's sign-off run again by its own command after the out-of-memory killer stopped it (`runs/r10_clean_checkout.rst`). The RTL is complete, meets the throughput and latency goals, passes its testbench, coverage and mutant thresholds, and is **frozen at commit 58ddc1f**. One own check of the ECO database misses (port registers, below), and the own aims listed under Open items remain. Records are in `runs/`, and `signoff/pending` is empty.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 7.25 ns | slack >= 0 | +0.0677 ns routed (`u_walker.sent_last[1]` to `u_walker.walk_pending[1]`); +0.958 ns typical, +1.422 ns fast; R8 -0.2235 ns | R9 and R10 sign-off |
+| Setup at the slow corner, 7.25 ns | slack >= 0 | +0.0677 ns routed (`u_walker.sent_last[1]` to `u_walker.walk_pending[1]`); +0.958 ns typical, +1.422 ns fast; R8 -0.2235 ns | R9 to R11 sign-off |
 | Placed timing | slack >= -0.36 ns (5% of the period) | -0.88 ns at detailed placement, -2.87 ns at global placement (R7's stages) | R7 flow reports |
-| Hold, fast and slow corners | slack >= 0 | met in both modes at every corner (+0.052 ns fast, +0.256 ns slow) | R9 and R10 sign-off |
-| Clock-pin slew at typical | at most 150 ps | 141.77 ps (`u_lane2.block0_address[6]`) | R9 and R10 sign-off |
-| Port skew | at most 0.5 ns | 0.309 ns at slow (`u_list_ctrl.rnd_tile[2]`) | R9 and R10 sign-off |
+| Hold, fast and slow corners | slack >= 0 | met in both modes at every corner (+0.052 ns fast, +0.256 ns slow) | R9 to R11 sign-off |
+| Clock-pin slew at typical | at most 150 ps | 141.77 ps (`u_lane2.block0_address[6]`) | R9 to R11 sign-off |
+| Port skew | at most 0.5 ns | 0.309 ns at slow (`u_list_ctrl.rnd_tile[2]`) | R9 to R11 sign-off |
 | Register clock spread at slow (own aim) | about 0.4 ns | 3.528 to 4.894 ns, 1.365 ns | R9, `scripts/clock_report.tcl` |
-| SRAM input slew | at most 0.595 ns at slow | met, worst 0.530 ns (`u_lane3.u_block2` `A_DIN[4]`); R7 38 pins over | R9 and R10 sign-off |
-| Capacitance | at most 300 fF | met, worst 288.7 fF | R9 and R10 sign-off |
-| Antenna | kit rules | 0 nets | R9 and R10 sign-off |
-| Recovery and removal of the resets | slack >= 0 | recovery +2.392 ns slow; removal +0.636 ns slow, +0.191 ns fast | R9 and R10 sign-off |
+| SRAM input slew | at most 0.595 ns at slow | met, worst 0.530 ns (`u_lane3.u_block2` `A_DIN[4]`); R7 38 pins over | R9 to R11 sign-off |
+| Capacitance | at most 300 fF | met, worst 288.7 fF | R9 to R11 sign-off |
+| Antenna | kit rules | 0 nets | R9 to R11 sign-off |
+| Recovery and removal of the resets | slack >= 0 | recovery +2.392 ns slow; removal +0.636 ns slow, +0.191 ns fast | R9 to R11 sign-off |
 | Throughput within strips | at most 3.0 cycles per triangle | 3.000 | bench `test=workload` |
 | Completing vertex to block buffer | at most 12 cycles | 6 (off-screen vertex 1) | bench, all runs |
 | Cells | about 32,000 | 133,589 cells in sign-off's count of the synthesized netlist; 89,753 routed cells without fillers (40,800 logic, 6,040 inverters, 15,957 flip-flops, 3,457 ties, 12,366 repair and 3,172 hold buffers, 6,570 clock-tree cells, 959 antenna diodes) | R9 sign-off, `scripts/cell_kinds.tcl` on R9 |
 | SRAM macros | 16 | 16 | R9 |
 | Utilization (cells and macros over the core) | 53% | 51.2% routed (3,406,310 um2 over 6,650,796 um2) | R9, own floorplan check |
 | Outline | 1.6:1, die 6,840,000 to 6,910,000 um2 | 3,316.8 x 2,073 um, 6,875,726 um2, core inset about 20 um | R9 sign-off (goals) |
-| Static IR drop | 3% per rail | 0.552% VDD, 0.408% VSS at 140.4 mW (typical, workload) | R9 and R10 sign-off |
-| Coverage | 90% of lines and branches | 99.8% lines (1,222 of 1,224), 99.6% branches (513 of 515) | R9 and R10 sign-off |
-| Mutants | 85% of all, 70% in control | all 29 of 30 (96.7%, 1 set aside by rule); control 19 of 20 (95%); survivors 24 (`u_parser.margin_last[8]` stuck at 0) and 94 (`u_setup.stage_two` stuck at 1), both proved equivalent to the design (`tb/equivalent_mutants.rst`) | R9 and R10 sign-off; `make mutant-proofs` at 154fce8 |
-| DRC, LVS | clean | clean (DRC in 5,380 s; density rules not checked) | R9 and R10 sign-off |
+| Static IR drop | 3% per rail | 0.552% VDD, 0.408% VSS at 140.4 mW (typical, workload) | R9 to R11 sign-off |
+| Coverage | 90% of lines and branches | 99.8% lines (1,222 of 1,224), 99.6% branches (513 of 515) | R9 to R11 sign-off |
+| Mutants | 85% of all, 70% in control | all 29 of 30 (96.7%, 1 set aside by rule); control 19 of 20 (95%); survivors 24 (`u_parser.margin_last[8]` stuck at 0) and 94 (`u_setup.stage_two` stuck at 1), both proved equivalent to the design (`tb/equivalent_mutants.rst`) | R9 to R11 sign-off; `make mutant-proofs` at 154fce8 |
+| DRC, LVS | clean | clean (DRC in 5,380 s; density rules not checked) | R9 to R11 sign-off |
 
 The design is flat, so the flat timing across levels that the requirements ask of a hierarchy has nothing to judge.
 
@@ -86,7 +86,7 @@ After netlist freeze the top level moves the geometry engine, which puts the ver
 
 `scripts/check_eco.tcl` compares the ECO's database with the base's. It fails on any clock-tree cell, clock net or flip-flop added, removed, resized or moved, on a clock net whose pins changed, on a moved pin other than `vtx_*`, on a changed outline, and when more than 5% of the other cells are added, removed, resized or moved. The detailed router reworks short pieces of some untouched clock nets where it repairs spacing beside a rerouted net. The check reports how many and their change of length, and does not count them as a change of the tree, since their driver and sinks stay. `make check-eco-bad` moves one flip-flop in a copy (`tests/cases/eco_bad.tcl`) and expects the check to fail. The sign-off configuration `signoff/lobster_bin_eco.toml` has the ECO's locked limits, the base's modes, crossings and exceptions, and a `[frozen]` table that holds the logic, the clock tree, the outline and the pins to the base's final database, with the vertex pins excepted. Its equivalence check proves the ECO's netlist against the frozen RTL.
 
-The ECO ran on R9's final database (`make eco FLOW_THREADS=8` at commit a096f8d, 04:20 to 05:13 including three antenna rounds, 22, 3 and 2 nets, then none). At its start, on the base's layout with the ECO revision's SDC, the vertex inputs had +0.84 ns against 3.6 ns, `vtx_ready` +2.08 ns, the handoff outputs +1.13 ns against 4.0 ns, and `rnd_ready` into `u_list_ctrl.rnd_tile[0]` -0.11 ns; with the vertex pins on the north edge the vertex inputs had +0.88 ns. Its repair resized two cells and left +0.033 ns setup and +0.052 ns hold by its estimate (vertex inputs +0.76 ns, handoff outputs +1.13 ns). An extraction of the ECO's final database in an own session (the flow's extraction script, capacitance scaled as sign-off scales it, the ECO's SDC) read +0.0328 ns setup and +0.0522 ns hold with no slew, capacitance or fanout violation. The second `repair_design` of the ECO stopped at RSZ-0074 on a net whose global route reached 1 of its 8 pins; the script reports that and goes on, and nothing stood over a limit after it. The ECO's sign-off (`signoff run signoff/lobster_bin_eco.toml -j 6 --out build/signoff/eco --record`) gave SIGNOFF PASS lobster_bin_eco: 30 passed (not applicable: rebuilt, levels, faults, record; DRC in 5,290 s): lock, design, size, structure, placement, bench, antenna (0 nets), grid, crossings, coverage, equivalence, parasitics, electrical (19 of 19), macros, slack (42 of 42: setup +0.0677 ns slow and +1.422 ns fast, hold +0.2555 ns slow and +0.0522 ns fast), corners, frozen (5 of 5), exceptions, constraints, clocks, SDC, power, routing, IR drop, gate simulation, LVS, mutants, RTL, DRC and goals. The excerpt is `runs/r10_eco_signoff_excerpt.txt`.
+The ECO ran on R9's final database (`make eco FLOW_THREADS=8` at commit a096f8d, 04:20 to 05:13 including three antenna rounds, 22, 3 and 2 nets, then none). At its start, on the base's layout with the ECO revision's SDC, the vertex inputs had +0.84 ns against 3.6 ns, `vtx_ready` +2.08 ns, the handoff outputs +1.13 ns against 4.0 ns, and `rnd_ready` into `u_list_ctrl.rnd_tile[0]` -0.11 ns; with the vertex pins on the north edge the vertex inputs had +0.88 ns. Its repair resized two cells and left +0.033 ns setup and +0.052 ns hold by its estimate (vertex inputs +0.76 ns, handoff outputs +1.13 ns). An extraction of the ECO's final database in an own session (the flow's extraction script, capacitance scaled as sign-off scales it, the ECO's SDC) read +0.0328 ns setup and +0.0522 ns hold with no slew, capacitance or fanout violation. The second `repair_design` of the ECO stopped at RSZ-0074 on a net whose global route reached 1 of its 8 pins; the script reports that and goes on, and nothing stood over a limit after it. The ECO's sign-off (`signoff run signoff/lobster_bin_eco.toml -j 6 --out build/signoff/eco --record`) gave SIGNOFF PASS lobster_bin_eco: 30 passed (not applicable: rebuilt, levels, faults, record; DRC in 5,290 s): lock, design, size, structure, placement, bench, antenna (0 nets), grid, crossings, coverage, equivalence, parasitics, electrical (19 of 19), macros, slack (42 of 42: setup +0.0677 ns slow and +1.422 ns fast, hold +0.2555 ns slow and +0.0522 ns fast), corners, frozen (5 of 5), exceptions, constraints, clocks, SDC, power, routing, IR drop, gate simulation, LVS, mutants, RTL, DRC and goals. The excerpt of R11's ECO sign-off, which carries the same figures, is `runs/r11_eco_signoff_excerpt.txt`.
 
 | Figure (R9 ECO, `scripts/check_eco.tcl`) | Value |
 |---|---|
@@ -104,7 +104,7 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
 
 `signoff/pending` is empty after R9, whose base and ECO sign-offs both pass; the items below are the project's own aims and what a probe showed.
 
-- `make record` did not end in one piece: with `THREADS=16` (8 threads a side) the base's and the ECO's sign-offs together ran out of the machine's 47 GB, and the ECO's sign-off was run again by its own command (R10). `make record` at its default `THREADS=8` has not been run end to end.
+- `make record` takes about 6 hours on this machine (R11: flow 13,105 s, then about 3 hours for the two sides). With `THREADS=16` the two sign-offs together do not fit in its 47 GB (R10).
 - Register clock spread of 1.365 ns at slow against the aim of about 0.4 ns. Leaf clusters in the
   macro channels hang on repeater chains, and three settings of the tree builder did not remove
   the cause (`doc/floorplan.rst`, Clock tree). Setup, port skew and clock-pin slew now pass with it.
