@@ -274,3 +274,88 @@ puts [format "%-18s %7s %11s" repair_cause cells area_um2]
 foreach cause $causes {
     puts [format "%-18s %7d %11.1f" repair_$cause $cause_count($cause) $cause_area($cause)]
 }
+
+# Hold buffers: where they stand between their original driver and their original loads. The
+# distance of each is taken from its centre to the nearest original load pin and to the original
+# driver's output pin, both Manhattan.
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc original_loads {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[info exists ::through($inst)]} {
+            set output [signal_pin $inst Output]
+            if {$output ne ""} {
+                lappend pins {*}[original_loads [$output getNet]]
+            }
+            continue
+        }
+        lappend pins $iterm
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend pins $bterm
+        }
+    }
+    return $pins
+}
+set to_sink {}
+set to_driver {}
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    if {$kind_of($inst) ne "hold"} {
+        continue
+    }
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set input [signal_pin $inst Input]
+    set output [signal_pin $inst Output]
+    if {$input eq "" || $output eq ""} {
+        continue
+    }
+    set here [centre [$inst getBBox]]
+    set nearest ""
+    foreach pin [original_loads [$output getNet]] {
+        set d [distance $here [centre [$pin getBBox]]]
+        if {$nearest eq "" || $d < $nearest} {
+            set nearest $d
+        }
+    }
+    lassign [origin [$input getNet]] driver root
+    if {$nearest ne ""} {
+        lappend to_sink [expr {$nearest / $dbu}]
+    }
+    if {$driver ne ""} {
+        set pin [signal_pin $driver Output]
+        if {$pin ne ""} {
+            lappend to_driver [expr {[distance $here [centre [$pin getBBox]]] / $dbu}]
+        }
+    }
+}
+proc quantiles {values} {
+    if {![llength $values]} {
+        return "none"
+    }
+    set values [lsort -real $values]
+    set n [llength $values]
+    format "median %.1f, 90%% %.1f, max %.1f" [lindex $values [expr {$n / 2}]] \
+        [lindex $values [expr {min($n - 1, int(0.9 * $n))}]] [lindex $values end]
+}
+set near 0
+foreach d $to_sink {
+    if {$d <= 25.0} {
+        incr near
+    }
+}
+set hold_count [expr {[dict exists $counts hold] ? [dict get $counts hold] : 0}]
+puts [format "hold_buffers %d cells, %.1f um2" $hold_count $hold_area]
+puts "hold_to_sink_um [quantiles $to_sink] ([llength $to_sink] buffers, $near within 25 um)"
+puts "hold_to_driver_um [quantiles $to_driver] ([llength $to_driver] buffers)"
