@@ -1,0 +1,180 @@
+R13: release 1.1 from a clean checkout
+======================================
+
+R13 is the release run of 1.1: a clean clone of commit ae31955 (RTL 58ddc1f) beside the working
+tree, with ``build`` a link to an empty folder, then ``make record FLOW_THREADS=12 THREADS=8`` alone.
+The flow ran at 12 threads and each side of the sign-off at 4 (``THREADS=8``). It is the first full
+run of the flow after R12: the vertex registers within 60 um of their west pin and no lower than
+160 um under the core's top edge, and the channel taps joined to the tree at the channel's spine end
+(review finding C2). The target started at 11:10 UTC.
+
+Placement
+---------
+
+Global placement took 2,217 s (36 min 57 s) at 12 threads; its figures equal those of CI's flow at
+6 threads on commit 37df183 (WNS -4.091 ns, TNS -1,416.5 ns, utilization 47.8%), so the stage
+repeats across the thread count. ``scripts/port_registers.tcl`` on ``3_place.odb`` passes all four
+rules: ``vtx`` farthest 195.5 um from its west pin (limit 300), 160.6 um at most from the north
+core edge (``vtx_data[11]``), ``mem`` 164.1 um, ``rnd`` 107.8 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed placement (flow's metrics, slow, ideal clocks)
+     - Release 1.0's flow, rebuilt (T1 to T7's placement)
+     - R12
+     - R13
+   * - WNS
+     - -0.879 ns
+     - -1.826 ns
+     - -1.191 ns
+   * - TNS
+     - -97.2 ns
+     - -352.4 ns
+     - -45.4 ns
+   * - failing endpoints
+     - 447
+     - 736
+     - 145
+
+The aim of -0.36 ns at detailed placement is not met. The worst path is R12's, shorter:
+``u_vtx_in.head_entry[30]`` to ``u_list_ctrl.front_done``, 26 cells and 7.88 ns at slow with
+placement parasitics, from the top rows of the northwest strip to the south of the spine, where an
+``sg13g2_inv_1`` drives 108 fF (0.53 ns) and an ``sg13g2_nand3_1`` takes 0.99 ns before the
+clock-tree stage's repair sizes them.
+
+Clock tree
+----------
+
+The script's log::
+
+    [INFO FLW-0956] clk: longest edge of each level 650/605/319/604 um
+    [INFO FLW-0952] clk: 7707 sinks in 158 groups, 112 clock gates; 4 levels of fanout 4/4/4/8 above the taps, repeaters per level 0/0/0/0, 0 on the root edge of 1890 um
+    [INFO FLW-0953] 217 clock buffers placed above the taps and at them, 166 tap nets and 112 gate nets left to the tree builder
+    [INFO FLW-0954] clk: 270 taps, mean register arrival 1.826 to 2.223 ns at slow, 759 delay buffers added
+    [INFO FLW-0954] clk: 270 taps, mean register arrival 2.138 to 2.262 ns at slow, 142 delay buffers added
+    [INFO FLW-0954] hclk: 8 taps, mean register arrival 1.137 to 1.149 ns at slow, 0 delay buffers added
+
+After the repair of the clock-tree stage (``4_cts.odb``, placement parasitics,
+``scripts/clock_report.tcl``, ``scripts/cell_kinds.tcl`` and ``scripts/clock_nets.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0's flow at this stage (T1 to T7's placement)
+     - R12
+     - R13
+   * - ``clk`` registers, slow
+     - 3.412 to 4.367 ns (0.955)
+     - 2.038 to 2.211 ns (0.173)
+     - 2.001 to 2.212 ns (0.211)
+   * - ``clk`` registers, fast
+     - not read
+     - 0.964 to 1.054 ns (0.090)
+     - 0.955 to 1.060 ns (0.105)
+   * - ``clk`` SRAM clock pins, slow
+     - 3.502 to 3.977 ns
+     - 1.867 to 1.928 ns
+     - 1.744 to 1.902 ns
+   * - ``hclk`` registers, slow
+     - 1.319 to 1.450 ns
+     - 1.039 to 1.080 ns
+     - 1.044 to 1.070 ns
+   * - clock-tree cells
+     - 6,570
+     - 5,024
+     - 4,935
+   * - hold buffers
+     - 2,105
+     - 112
+     - 125
+   * - repair buffers
+     - 12,347
+     - 12,346
+     - 12,108
+   * - clock nets, half-perimeter
+     - 5,519 nets, 611,677 um
+     - 5,138 nets, 525,860 um
+     - 5,049 nets, 521,776 um
+   * - setup after the stage's repair
+     - +0.005 ns (margin 0)
+     - -0.515 ns (``u_regs.cfg_pending``)
+     - -0.137 ns, TNS -0.6 ns, 7 endpoints (``u_regs.cfg_pending``)
+
+The channel taps joined at the spine end (C2) lowered the SRAM clock pins by up to 0.12 ns against
+R12 and widened the register spread by 0.04 ns. The clock-tree stage's 125 hold buffers stand a
+median 58.7 um from their nearest load (15 within 25 um, the farthest 652 um); the routed repair
+moves its own hold buffers to their loads, but not these. In a trial on R12's clock-tree database
+(``4_cts.odb``, slow corner, placement parasitics), moving R12's 112 such buffers to the middle of
+their loads and legalizing left setup at -0.128 ns before and after, and hold at +0.124 ns before and
++0.126 ns after; the flow of this release does not move them.
+
+Routing
+-------
+
+Global routing took 902 s with no overflow (Metal2 32.9%, Metal3 38.2%, Metal4 10.1%, Metal5 8.0% of
+resources, 9.86 m), and its antenna repair went from 648 violations to none. The flow's estimate
+after global routing read -0.633 ns of setup (TNS -38.7 ns) and -0.060 ns of hold.
+
+Detailed routing converged to no violation in its sixth iteration (43,274 after the first pass,
+15,361 after the second), with 8,106,796 um of wire (Metal2 2.13 m, Metal3 3.97 m, Metal4 1.08 m,
+Metal5 0.93 m; R9 8.31 m) and 663,167 vias. Three rounds of antenna repair followed (221, 16 and 1
+violations; 397, 21 and 4 diodes), each with a detailed route again that ended without violation;
+the stage took 1 h 7 min at 12 threads (R12 1 h 48 min at 8).
+
+Routed repair
+-------------
+
+The routed repair (``flow/route_eco.tcl``, three rounds, 7,063 s) read its first extraction at
+-0.428 ns of setup (TNS -6.19 ns) and -0.065 ns of hold at slow, with slew over the limit at SRAM
+inputs and at the slot clock gates' enables before its first pass. After the first round's passes
+it read +0.054 / +0.080 ns by its estimate; the second round's extraction read +0.073 / +0.036 ns,
+the third +0.073 / +0.079 ns, and the final extraction::
+
+    routed timing, extracted, final:
+    worst slack max 0.073
+    worst slack min 0.080
+
+It moved 171, then 5 and 5 of its hold buffers to their loads and routed 1,415, 251 and 23 nets
+again in its three rounds.
+
+Final database
+--------------
+
+``scripts/cell_kinds.tcl`` and ``scripts/clock_nets.tcl`` on ``6_final.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (R9, R11)
+     - R13
+   * - routed cells without fillers
+     - 89,753
+     - 85,011
+   * - clock-tree cells
+     - 6,570
+     - 4,935
+   * - hold buffers
+     - 3,172
+     - 367 (5,993 um2)
+   * - repair buffers
+     - 12,366
+     - 12,369 (106,990 um2)
+   * - antenna diodes
+     - 959
+     - 887
+   * - clock nets, routed length
+     - not measured
+     - 5,049 nets, 621,875 um: Metal2 198,031, Metal3 211,870, Metal4 107,424, Metal5 104,551
+
+Repair buffers by cause (R13 final against the clock-tree stage of release 1.0's flow, from
+``runs/repair_causes.rst``), cells and area in um2: port 335 and 2,435 (341); SRAM 1,285 and
+15,464 (1,097); ``u_setup`` split 335 and 3,266 (362); long net 3,905 and 36,252 (3,899); fanout
+5,873 and 43,333 (5,869); other 636 and 6,240 (779). The tree took back the hold buffers but not
+the repair buffers: none of their causes depends on the clock tree, and no cause was changed in
+this release.
+
+Of the 367 hold buffers, 202 stand within 25 um of their nearest load (median 17.6 um); the
+farthest are the clock-tree stage's, which the flow does not move (above).

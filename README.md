@@ -2,13 +2,15 @@
 
 LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU on IHP SG13G2. It takes triangle strips on a 64-bit vertex stream, stores the vertices in the parameter buffer, and appends a pointer to every triangle to the list of each 32x32-pixel tile that it may cover, through four append lanes with 16 SRAM macros. Lists leave on a 128-bit burst write port, tile heads go to the renderer at the end of each list, and the registers sit behind AHB-Lite. The block is one flat level, `lobster_bin`, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed design of run R9: macros in two columns, cells in the spine, clock cells in red](doc/images/routed_r9.png)
+![Routed design of run R13 (release 1.1): macros in two columns, cells in the spine, clock cells in red](doc/images/routed_r13.png)
 
-The congestion map at global route is `doc/images/congestion_r7.png` (drawn by the flow, scaled by `scripts/layout_picture.py`); R9 shares R7's stages up to detailed routing, so its global route is R7's.
+Release 1.0's routed design (R9) is `doc/images/routed_r9.png`.
+
+The congestion map at global route is `doc/images/congestion_r13.png` for R13 and `doc/images/congestion_r7.png` for release 1.0 (drawn by the flow, scaled by `scripts/layout_picture.py`); R9 shares R7's stages up to detailed routing, so its global route is R7's.
 
 **Status: release 1.0 is signed off at commit 027e272, run R11.** One `make record` from a clean checkout of 027e272 with an empty build folder, at its default `THREADS=8` (`runs/r11_make_record.rst`), rebuilt both revisions to GDS and gave **SIGNOFF PASS lobster_bin: 29 passed** and **SIGNOFF PASS lobster_bin_eco: 30 passed**, with both records leaving `runs/signoff.csv` unchanged. Every own check of the base passed (floorplan and scan targets, port registers, clock report, scan flush, four-state reset), and so did the ECO's change check. The target still exits with an error, because the ECO database's port-register check misses (below). The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R11's databases are R9's and R10's byte for byte (the same MD5 of `5_2_route.odb`, `6_final.odb` and `6_final.v` for the base, and of the ECO's `6_final.odb` and `6_final.v`), so every figure below, measured on R9, is R11's. R10, a clean checkout of 71d5dd3, gave the same verdicts, with the ECO's sign-off run again by its own command after the out-of-memory killer stopped it (`runs/r10_clean_checkout.rst`). The RTL is complete, meets the throughput and latency goals, passes its testbench, coverage and mutant thresholds, and is **frozen at commit 58ddc1f**. One own check of the ECO database misses (port registers, below), and the own aims listed under Open items remain. Records are in `runs/`, and `signoff/pending` is empty.
 
-**Release 1.1 is in progress and not signed off.** The flow on `main` now builds the clock tree designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 270 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters below each tap and clock gate, and the taps are balanced by delay buffers. The plan was reviewed and its findings stand as C1 to C8 in `doc/design_review.rst`. Release 1.0 remains buildable from 027e272, and the table below is release 1.0's (R9's databases). On the same placement at the clock-tree stage, the designed tree reads `clk` registers at 1.997 to 2.184 ns at slow against 3.412 to 4.367 ns for 1.0's tree (`runs/t1_t9_clock_tree.rst`). R12, the first full run with it (`runs/r12_designed_tree.rst`), read 2.038 to 2.211 ns (0.173 ns of spread) after the clock-tree stage's repair, with 5,024 clock-tree cells and 112 hold buffers against 6,570 and 2,105 for 1.0's flow at that stage. It routed without overflow, DRC or antenna violation, and its routed database, extracted before the routed repair, reads `clk` registers at 1.992 to 2.245 ns at slow (0.252 ns of spread; R9 3.528 to 4.894 ns) with 632,739 um of clock wire. Its placed setup was worse than 1.0's (-1.83 against -0.88 ns at detailed placement) with the vertex registers raised by 120 um, which the flow after R12 no longer does, and its routed repair was still running when these figures were taken.
+**Release 1.1 is in progress and not yet signed off.** The flow on `main` builds the clock tree designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 270 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters below each tap and clock gate, and the taps are balanced by delay buffers. The plan was reviewed and its findings stand as C1 to C8 in `doc/design_review.rst`. Release 1.0 remains buildable from 027e272, and the table below is release 1.0's (R9's databases). R13 (`runs/r13_release_1_1.rst`) is `make record FLOW_THREADS=12 THREADS=8` from a clean checkout of ae31955: its flow ran from 11:10 to 15:48 and routed without overflow, DRC or antenna violation, with the routed repair's final extraction at +0.073 ns of setup and +0.080 ns of hold at slow. Its final database has 85,011 routed cells without fillers (89,753 in R9), 4,935 clock-tree cells (6,570), 367 hold buffers (3,172), 12,369 repair buffers (12,366), 887 antenna diodes (959), 8.11 m of wire (8.31 m) and 621,875 um of routed clock wire. At its clock-tree stage `clk` reached its registers at 2.001 to 2.212 ns at slow (0.211 ns of spread; 1.0's tree on the same flow 3.412 to 4.367 ns). Placed timing was -1.191 ns at detailed placement (TNS -45.4 ns) against the aim of -0.36 ns. R13's sign-off of both revisions was still running when this was written.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -108,21 +110,22 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
 
 - `make record` takes about 6 hours on this machine (R11: flow 13,105 s, then about 3 hours for the two sides). With `THREADS=16` the two sign-offs together do not fit in its 47 GB (R10).
 - Release 1.0's register clock spread is 1.365 ns at slow against the aim of about 0.4 ns (R9).
-  Release 1.1's designed tree reads 0.173 ns at R12's clock-tree stage, but its insertion delay of
-  2.04 to 2.21 ns at slow misses the aim of about 2.0 ns, set by the 1,891 um from the `clk` pin
+  Release 1.1's designed tree reads 0.211 ns at R13's clock-tree stage, but its insertion delay of
+  2.00 to 2.21 ns at slow misses the aim of about 2.0 ns, set by the 1,890 um from the `clk` pin
   to the top level and by the three builder levels under the 88-register clock gates. The review's
   findings C1 (pin position), C3 (no balancing after routing), C5 (stage sizing without wire
   resistance) and C7 (root buffers larger than their loads) are open (`doc/design_review.rst`).
-- Release 1.1 has not had a final database, sign-off, power figures, ECO revision, views or
-  `make record`; R12 is the only full run of the designed tree, it ran with the vertex placement
-  that the flow has since dropped, and its figures stop before the end of its routed repair.
+- Release 1.1's sign-off, power figures, ECO revision and views come from R13's `make record`,
+  which was still running when this was written.
 - 105 SRAM nets have a global route in the die margin beside a whole SRAM (R7's global route, which
   R9 shares); their SRAM inputs meet the slew limit after the routed repair's buffers beside the
   pins (R9 worst 0.530 ns against 0.595 ns).
 - The tail's read data into the block SRAMs' bit mask (R6's worst path) is no longer among the worst
   paths (an own session on R10's database with the release run's slow parasitics: `rd_data` registers to `A_BM` +1.240 ns in lane 1, +0.462 ns at worst in lane 3; the worst `A_BM` pin of all, +0.147 ns in lane 2, starts at `u_lane2.append_older`); no register was added at the SRAM pins, and no review of such a change was made.
-- Placed timing: -0.88 ns at detailed placement against -0.36 ns (R7's stages, and 1.0's flow rebuilt
-  on this machine); R12 read -1.83 ns with every vertex register raised by 120 um.
+- Placed timing: -1.191 ns at detailed placement against -0.36 ns in R13 (release 1.0: -0.88 ns, R7's
+  stages, and 1.0's flow rebuilt on this machine; R12 -1.83 ns with every vertex register raised by
+  120 um). R13's worst placed path runs from `u_vtx_in.head_entry` in the top rows of the northwest
+  strip to `u_list_ctrl.front_done` in the south of the spine through 26 cells.
 - Logic of `u_setup` stands on both sides of lane 0's block0 SRAM, and nets between the two parts
   route round the SRAM's east end (R8's worst path, 98.6 fF against 39.3 fF estimated). The routed
   repair now gives such stages drive; the placement itself was not changed. A placement region for
