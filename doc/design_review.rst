@@ -261,7 +261,9 @@ report, working stage delays from the kit's Liberty by hand. No tool was run for
      - Not yet taken. The ``clk`` pin at the middle of the north edge (x about 1,658 um) would
        shorten the root edge to about 1,015 um and bring the latest registers to about 2.0 ns,
        but it changes the block's pin plan, which the integration notes give at x = 2,501 um.
-     - R12 measures the routed figure; open
+       R13, with the pin unchanged, read the latest register at 2.212 ns at its clock-tree
+       stage and at 2.044 ns on its final database with the flow's extraction (no derates).
+     - R13; open (pin position not changed)
    * - C2
      - The upper levels join items across a macro column by their straight distance, but no
        designed net can cross a column upright (Metal4 is blocked over the SRAMs, Metal5 runs
@@ -273,15 +275,17 @@ report, working stage delays from the kit's Liberty by hand. No tool was run for
        a channel is sized on its length along the channel. Taken after R12, which ran without
        it. On R11's placement (T7) the estimate then reads 2.084 to 2.271 ns at slow against
        T5's 1.997 to 2.184 ns, the difference being the route round the macros.
-     - T7; R12 measured the tree without it
+     - T7; R13 ran with it (SRAM clock pins 1.744 to 1.902 ns at its clock-tree stage against
+       R12's 1.867 to 1.928 ns)
    * - C3
      - Nothing times or balances the tree after routing. Release 1.0's tree grew by 0.21 ns of
        spread from its estimate to R9's extraction, which would put T5 at about 0.40 ns.
      - moderate
      - A tap-balancing pass on the first extraction of the routed repair, with a limit on the
        routed spread. Not yet taken: R12's routed database, extracted, reads 0.252 ns of spread
-       at slow against 0.173 ns at its clock-tree stage.
-     - R12's routed clock report; open
+       at slow against 0.173 ns at its clock-tree stage, and R13's final database 0.332 ns
+       against 0.211 ns, within the aim of about 0.4 ns.
+     - R12's and R13's routed clock reports; open
    * - C4
      - The Metal4 and Metal5 range applies to every clock net that clocks no register, about
        3,000 nets with the builder's upper nets, the tap nets and the delay chains, each climbing
@@ -320,8 +324,8 @@ report, working stage delays from the kit's Liberty by hand. No tool was run for
      - minor
      - The aims stand as the limits (spread about 0.4 ns, clock-pin slew within 150 ps at typical
        with margin, setup and hold met). R12 measured the routed spread and the first round of
-       its routed repair; clock-pin slew at typical, power and sign-off were not reached.
-     - R12, in part; open
+       its routed repair; R13 gives the final database's figures and its sign-off.
+     - R12, R13
 
 Checked and found sound: the sink and level counts, the wire values from the platform's layer
 data, the buffer table against the slow Liberty, the SRAM read path's gain from the early SRAM

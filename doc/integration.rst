@@ -82,27 +82,41 @@ them enters a synchronizer or a bundle qualified by one, so the constraints
 bound the wire delay of each direction to 7.25 ns and set no hold relation.
 Each clock enters at its north pin and is distributed by the block's own tree.
 The timing models carry the insertion delay of that tree, from the pin to the
-earliest and the latest register with the 5% derates. In R9's models, built by
-``make views`` from R9's final database and R9's ECO, it is as follows for a
-rising edge, the same in both revisions, since the ECO keeps the tree. R9 keeps
-R7's clock tree (its stages up to detailed routing are R7's); R7's models read
-the same figures except 3.50 ns for the earliest ``clk`` register at slow.
+earliest and the latest register or SRAM clock pin with the 5% derates. Release
+1.1 changes it, since its tree is designed from the floorplan (LOBSTER-BIN
+floorplan, Clock tree): the top level must balance its own clocks to these
+figures, not to release 1.0's. In R13's models of the base revision, built by
+``make views-base`` from R13's final database, it is as follows for a rising
+edge:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk``
-     - ``hclk``
+     - ``clk``, release 1.1 (R13)
+     - ``hclk``, release 1.1 (R13)
+     - ``clk``, release 1.0 (R9)
+     - ``hclk``, release 1.0 (R9)
    * - ``slow``
+     - 1.48 to 2.06 ns
+     - 0.78 to 0.82 ns
      - 3.51 to 4.95 ns
      - 1.30 to 1.45 ns
    * - ``typ``
+     - 0.97 to 1.32 ns
+     - 0.49 to 0.52 ns
      - 2.23 to 3.15 ns
      - 0.83 to 0.92 ns
    * - ``fast``
+     - 0.67 to 0.94 ns
+     - 0.33 to 0.35 ns
      - 1.54 to 2.17 ns
      - 0.57 to 0.64 ns
+
+The earliest ``clk`` figure is an SRAM clock pin's: the SRAMs are clocked up to
+about 0.2 ns before the registers around them, which their read path uses. The
+registers alone read 1.712 to 2.044 ns at slow without derates in
+``scripts/clock_report.tcl`` on R13's final database and its extraction.
 
 ``rst_n`` may be asserted at any time. It is released through a two-flop
 synchronizer on ``clk``, so it has no input delay, a bound of 7.25 ns on its
@@ -280,9 +294,26 @@ block's arcs counts twice. ``scan_en``, ``scan_mode`` and ``scan_out`` have no
 arcs in the models, since ``scan_en`` and ``scan_mode`` are held low in the
 ``func`` mode.
 
+What changed since release 1.0
+------------------------------
+
+- The clock tree: the levels above 270 taps placed and sized by the project's
+  own script on Metal4 and Metal5 with a double-width rule, the tree builder
+  for the leaf clusters only, taps balanced by delay buffers. The insertion
+  delays above drop by about 2.9 ns for ``clk`` at slow, and the port budgets'
+  reference pins (the register clock pin nearest the mean arrival) move with
+  the tree.
+- The vertex input registers stand within 60 um of their west pin and no lower
+  than 160 um under the core's top edge, so that the ECO revision's north pins
+  reach them too.
+- Not changed: the RTL (58ddc1f), the outline, the edge and span of each
+  interface's pins, the power grid and its pins, the constraint files, the
+  budgets and the views' file set. The pins' exact positions of R13 were not
+  compared with release 1.0's.
+
 State of the views
 ------------------
 
-The block is not signed off (see the README), so these views describe a design
-that misses the 7.25 ns period at the slow corner. They serve for floorplanning
-and integration trials at the top level, not for its sign-off.
+The views of release 1.0 (R9's databases, rebuilt in R11) describe a design
+signed off by both revisions' sign-off. The views of release 1.1 are R13's;
+the README says which of R13's sign-off runs had passed when they were written.

@@ -178,3 +178,31 @@ this release.
 
 Of the 367 hold buffers, 202 stand within 25 um of their nearest load (median 17.6 um); the
 farthest are the clock-tree stage's, which the flow does not move (above).
+
+``scripts/clock_report.tcl`` on ``6_final.odb`` with the flow's extraction (``6_final.spef``), one
+corner a session, without derates, as the own checks read it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks, corner
+     - Release 1.0 (R9's own clock report)
+     - R13
+   * - ``clk`` registers, slow
+     - 3.528 to 4.894 ns (1.365)
+     - 1.712 to 2.044 ns (0.332)
+   * - ``clk`` registers, fast
+     - not recorded
+     - 0.804 to 0.996 ns (0.192)
+   * - ``clk`` SRAM clock pins, slow
+     - 3.615 to 4.246 ns
+     - 1.484 to 1.747 ns
+   * - ``hclk`` registers, slow and fast
+     - not recorded
+     - 0.829 to 0.866 ns, 0.350 to 0.377 ns
+
+The spread grew from 0.211 ns at the clock-tree stage to 0.332 ns routed (finding C3), within the
+aim of about 0.4 ns; the latest register is 0.044 ns over the aim of about 2.0 ns in this measure.
+The base revision's timing models (``make views-base`` on R13's final database, 5% derates, rising
+edge) give ``clk`` 1.48 to 2.06 ns at slow, 0.97 to 1.32 ns at typical and 0.67 to 0.94 ns at
+fast, and ``hclk`` 0.78 to 0.82, 0.49 to 0.52 and 0.33 to 0.35 ns.
