@@ -294,6 +294,12 @@ only clock gate (``sg13g2_slgcp_1``) is a 1x cell and 88 registers need three bu
 free taps therefore hang one level lower: they are split into sets of up to eight, each driven by a
 buffer at the set's centroid, and these sets stand in the tree beside the gates.
 
+The builder does not keep to the fanout limit itself: in R13 its root under 57 clock gates and 2
+taps drove 16 buffers, which sign-off's fanout check fails. After the builder, every clock net
+over a fanout of 8 has its loads split by place into groups of at most 8, each driven by a buffer
+of the driver's size at the group's centroid (``lb_ct::split_fanout``), and the taps are balanced
+after that, so the extra level is paid for by the delay buffers of the other taps.
+
 Upper levels
 ~~~~~~~~~~~~
 
@@ -342,13 +348,16 @@ Global routing keeps every clock net that clocks no register on Metal4 and Metal
 (``set_routing_layers -clock`` in ``flow/routing.tcl``). These are the designed levels and also the
 tap nets, the builder's upper nets and the delay chains, about 3,000 nets in T5, most of them short
 and each climbing from Metal1. Signal layers stop at Metal5. The grid owns TopMetal1 and takes 4 um of every 30 um of Metal5
-over the SRAMs, so the trunk crosses the columns between straps. These nets have a non-default rule
-of twice the width and twice the spacing on Metal4 and Metal5 (``clock_trunk``), which halves
-their resistance to about 0.33 ohm/um and their coupling to neighbours. The rule stays through
-global routing, where the rules of other clock nets are dropped (Flow settings). The placement
+over the SRAMs, so the trunk crosses the columns between straps. These nets route at the default
+width and spacing. R12 and R13 routed the designed levels under a non-default rule of twice the
+width and twice the spacing on Metal4 and Metal5 (``clock_trunk``), which halves their resistance
+to about 0.33 ohm/um. The kit's extraction, in the flow and in sign-off alike, left 27 of those 51
+nets of R13 with their resistor network in pieces at a branch point of the wide wire, so they were
+not annotated and sign-off failed its parasitics check (``runs/r13_release_1_1.rst``); a structure
+that cannot be extracted cannot be signed off, and the rule was dropped after R13. The placement
 estimate gives these nets the Metal4 and Metal5 mean at default width (0.66 ohm/um,
-``flow/clock_wire.tcl``), so the root edge is estimated with twice the resistance that it routes
-with. The leaf nets keep the signal layers and the signal wire values.
+``flow/clock_wire.tcl``), as they now route. The leaf nets keep the signal layers and the signal
+wire values.
 
 Leaf clusters
 ~~~~~~~~~~~~~
@@ -430,10 +439,11 @@ Flow settings
        left 25 to 47 horizontal edges over in the macro channels after timing-driven placement
        (P13, R1)
    * - Clock-net routing rules
-     - dropped before global routing, except the designed levels' ``clock_trunk``
+     - dropped before global routing, the designed levels' too (R12 and R13 kept
+       ``clock_trunk`` on them)
      - the router restarts its overflow rounds once per clock net whose rule it drops, which took
-       hours in P13 with 359 such nets from the builder; the designed levels are about a hundred
-       nets on Metal4 and Metal5
+       hours in P13 with 359 such nets from the builder; the kit's extraction breaks wide clock
+       wires at their branch points (R13)
    * - Placement density
      - 0.60
      - leaves room among the logic for the 15 to 20% of area that the tree and repair add

@@ -298,7 +298,7 @@ What changed since release 1.0
 ------------------------------
 
 - The clock tree: the levels above 270 taps placed and sized by the project's
-  own script on Metal4 and Metal5 with a double-width rule, the tree builder
+  own script on Metal4 and Metal5, the tree builder
   for the leaf clusters only, taps balanced by delay buffers. The insertion
   delays above drop by about 2.9 ns for ``clk`` at slow, and the port budgets'
   reference pins (the register clock pin nearest the mean arrival) move with

@@ -578,6 +578,72 @@ proc lb_ct::balance {} {
     estimate_parasitics -placement
 }
 
+# Every clock driver keeps within the cells' fanout limit, which holds on clocks too. The tree
+# builder's root under a large tap or clock gate drove 16 buffers in R13 (59 nets over 8 at its
+# clock-tree stage), so each clock net over the limit has its loads grouped by place, at most
+# limit to a group, and each group is driven by a buffer of the driver's size at the group's
+# centre. A net still over the limit after that is split again on the next pass.
+proc lb_ct::split_fanout {limit} {
+    variable block
+    variable count
+    set nets 0
+    set added 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set over {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} {
+                    incr loads
+                }
+            }
+            if {$loads > $limit} {
+                lappend over $net
+            }
+        }
+        if {![llength $over]} {
+            break
+        }
+        foreach net $over {
+            set master sg13g2_buf_8
+            set items {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    set driver_master [[[$iterm getInst] getMaster] getName]
+                    if {[regexp {^sg13g2_buf_(4|8|16)$} $driver_master]} {
+                        set master $driver_master
+                    }
+                } elseif {[$iterm getIoType] eq "INPUT"} {
+                    lappend items [concat [pin_point $iterm] [list $iterm]]
+                }
+            }
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            foreach group [groups_of $items $limit] {
+                incr count
+                lassign [centroid $group] x y
+                set buffer [new_buffer "ctree_split_b$count" $master $x $y]
+                set below [new_net "ctree_split_n$count"]
+                foreach item $group {
+                    set iterm [lindex $item 2]
+                    $iterm disconnect
+                    $iterm connect $below
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $below
+                incr added
+            }
+            $net setDoNotTouch $held
+            incr nets
+        }
+    }
+    global_connect
+    utl::info FLW 957 "clock nets over a fanout of $limit split: $nets nets, $added buffers added"
+}
+
 # forbidden points: macros with a margin of 5 um, and hard placement blockages
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -599,13 +665,11 @@ foreach clock {clk hclk} {
 }
 global_connect
 
-# The upper levels route at twice the width and spacing on Metal4 and Metal5, which halves their
-# resistance and their coupling to neighbours.
-create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach net $lb_ct::upper_nets {
-    $net setNonDefaultRule $trunk_rule
-}
+# The upper levels route on Metal4 and Metal5 (flow/routing.tcl) at the default width. R13 routed
+# them at twice the width and spacing (rule clock_trunk), and the kit's extraction, in the flow and in
+# sign-off alike, left 27 of those 51 nets with their RC network in pieces: the loads beyond a branch
+# point of the wide wire had no resistor to the driver, so the nets were not annotated and their
+# delay was not timed. A structure that cannot be extracted cannot be signed off, so the rule is gone.
 
 # the upper levels are the design: repair leaves their nets and buffers alone
 foreach net $lb_ct::upper_nets {

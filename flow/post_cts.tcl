@@ -4,7 +4,10 @@ set ::clock_tree_built 1
 read_sdc $::env(LB_SDC_FILE)
 estimate_parasitics -placement
 
-# the designed tree's taps balanced by delay buffers at their inputs (flow/clock_tree.tcl)
+# clock nets over the fanout limit split, then the designed tree's taps balanced by delay buffers at
+# their inputs (flow/clock_tree.tcl)
+lb_ct::split_fanout 8
+estimate_parasitics -placement
 lb_ct::balance
 lb_ct::balance
 detailed_placement

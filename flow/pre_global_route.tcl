@@ -3,8 +3,8 @@
 # such net at a time and starts its 30 overflow rounds again after each, so a few overflowing edges
 # in the macro channels turned global routing of P13 and R1 into hours of restarts. The rules are
 # dropped here, before global routing, so the clock nets route at the default width and spacing,
-# as the rest of the design does. The designed upper levels of the tree (flow/clock_tree.tcl) keep
-# their rule, about a hundred nets on Metal4 and Metal5.
+# as the rest of the design does, the designed upper levels of the tree (flow/clock_tree.tcl) among
+# them.
 set block [ord::get_db_block]
 
 # The layer reserves of flow/routing.tcl are stored in the database at the floorplan, so they are
@@ -14,7 +14,7 @@ source $::env(FASTROUTE_TCL)
 set cleared 0
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+    if {$rule ne "NULL"} {
         $net setNonDefaultRule NULL
         incr cleared
     }

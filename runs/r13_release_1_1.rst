@@ -206,3 +206,46 @@ aim of about 0.4 ns; the latest register is 0.044 ns over the aim of about 2.0 n
 The base revision's timing models (``make views-base`` on R13's final database, 5% derates, rising
 edge) give ``clk`` 1.48 to 2.06 ns at slow, 0.97 to 1.32 ns at typical and 0.67 to 0.94 ns at
 fast, and ``hclk`` 0.78 to 0.82, 0.49 to 0.52 and 0.33 to 0.35 ns.
+
+Sign-off of the base revision
+-----------------------------
+
+``make record`` started the base's sign-off (``signoff run signoff/lobster_bin.toml -j 4 --record``)
+at 15:48 beside the ECO revision's flow. Its groups as printed by 16:25 (``build/signoff/base.log``)::
+
+    PASS  lock, design, size, structure, bench, antenna, crossings, grid, equiv, placement
+    FAIL  parasitics   0 of 3 items passed, 490 s
+    FAIL  electrical   5 of 19 items passed, 490 s
+    PASS  slack        42 of 42 items passed, 495 s
+    PASS  corners, coverage, macros, exceptions, constrained, clocks, sdc
+    FAIL  lvs          10 of 11 items passed, 1701 s
+
+Setup and hold pass at every corner and mode (``slack``, 42 of 42). The failures have three causes,
+read from sign-off's reports and checked on the databases:
+
+- **Parasitics.** 27 nets are not annotated at any corner: 25 ``ctree_clk_n*`` and 2
+  ``ctree_hclk_n*``, all of them upper nets of the designed tree that routed under the double-width
+  rule ``clock_trunk``. Their nets are in sign-off's SPEF, but the resistor network of each falls
+  into pieces at a branch point of the wide wire: in ``ctree_clk_n203`` the driver reaches one of
+  its three loads, and the other two hang on islands with no resistor to it. An own connectivity
+  count of every net in the SPEF files finds the same 27 nets, and no other, in pieces both in
+  sign-off's extraction and in the flow's own (``6_final.spef``), so the routed repair and the own
+  clock report timed those 27 nets without their wire. The clock figures above, taken from
+  ``6_final.spef``, are optimistic below those nets by an amount not measured.
+- **Electrical, fanout.** 59 clock nets drive more than 8 loads, the cells' fanout limit, which
+  sign-off holds on clocks too: the tree builder's root under 2 taps and 57 clock gates drives 16
+  buffers (``clkbuf_0_*``). They stand so at the clock-tree stage already; release 1.0's tree,
+  with a buffer every 100 um, had no such net. (``ctree_clk_b165`` shows 25 loads, 17 of them
+  antenna diodes, which sign-off does not count as fanout.)
+- **Electrical, slew and capacitance.** One net, driven by ``fanout55747`` (a buffer of
+  ``scan_en``'s tree), carries 426.9 fF against the 300 fF limit, and its loads see up to
+  2.682 ns of slew against 2.507 ns at slow. The routed repair's last round added antenna diodes
+  to it after its last timing pass, and its final extraction printed the violation without
+  failing the flow.
+- **LVS**: one item of 11 failed; which one is given only in the run's final report, which had not
+  been written when this was read.
+
+So R13 cannot sign off, and release 1.1 is not released from it. The flow after R13 drops the
+``clock_trunk`` rule (the upper levels stay on Metal4 and Metal5 at the default width) and splits
+every clock net over a fanout of 8 after the tree builder (``lb_ct::split_fanout`` in
+``flow/post_cts.tcl``), before the taps are balanced.
