@@ -181,9 +181,36 @@ proc eco_net_pins {net} {
     return [lsort $pins]
 }
 
+# Drivers over the cells' fanout limit of 8, on every net, clocks too, as sign-off counts them:
+# antenna diodes add capacitance but are not loads. The timer counts the diodes, so a clock buffer
+# with 8 loads and 17 diodes (R13) stood as a violation that no repair could remove.
+proc eco_fanout_violations {} {
+    set count 0
+    foreach net [$::eco_block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master getType] eq "CORE_ANTENNACELL" || [string match sg13g2_antenna* [$master getName]]} {
+                continue
+            }
+            incr loads
+        }
+        if {$loads > 8} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc eco_clean {} {
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-        + [sta::max_fanout_violation_count]}]
+        + [eco_fanout_violations]}]
     expr {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0 && $violations == 0}
 }
 
@@ -334,7 +361,11 @@ proc eco_move_hold_buffers {round} {
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+# Up to LB_ECO_ROUNDS rounds, and up to two more while the extraction still shows a violation: in
+# R13 the last round's antenna diodes took a scan_en tree net to 426.9 fF after the round's last
+# timing pass, and the flow went on to sign-off with it.
 set rounds [expr {[info exists ::env(LB_ECO_ROUNDS)] ? $::env(LB_ECO_ROUNDS) : 3}]
+set rounds [expr {$rounds + ([info exists ::env(LB_ECO_EXTRA_ROUNDS)] ? $::env(LB_ECO_EXTRA_ROUNDS) : 2)}]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
 
@@ -494,5 +525,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 # the last round's estimate against the extraction that sign-off makes of the same wires
 if {![info exists ::env(LB_ECO_FINAL_EXTRACT)] || $::env(LB_ECO_FINAL_EXTRACT)} {
     eco_parasitics final
+    # a violation left here fails sign-off, so it stops the flow
+    if {![eco_clean]} {
+        utl::error FLW 958 "routed repair: the final extraction still shows a setup, hold, slew, capacitance or fanout violation"
+    }
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb

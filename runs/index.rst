@@ -451,3 +451,29 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 84,582 without fillers at detailed routing (5,024 clock-tree cells, 112 hold buffers)
      - not read
      - R12: the first full run with the designed clock tree
+   * - R13
+     - 58ddc1f
+     - clean checkout of ae31955: ``make record FLOW_THREADS=12 THREADS=8`` (flow 11:10 to 15:48),
+       both revisions' sign-off beside each other; base sign-off read to its LVS group
+     - -1.191 at detailed placement, -0.137 after the clock-tree stage, -0.633 at global route,
+       -0.428 extracted before the routed repair, +0.073 after it; setup passes at sign-off
+     - -45.4 at detailed placement, -38.7 at global route, 0 after the routed repair
+     - +0.080 after the routed repair; hold passes at sign-off
+     - 0
+     - 0 after detailed routing and each antenna round; sign-off fails parasitics (27 clock nets
+       unannotated), electrical (59 clock nets over a fanout of 8, one net at 426.9 fF) and one LVS
+       item
+     - 85,011 routed without fillers (4,935 clock-tree cells, 367 hold, 12,369 repair buffers)
+     - not read
+     - R13: release 1.1 from a clean checkout
+   * - T10
+     - 58ddc1f
+     - the clock-tree stage of the flow after R13 on R13's placement, 4 threads
+     - -0.165 after the clock-tree stage
+     - -0.4 after the clock-tree stage
+     - not read
+     - not routed
+     - not routed
+     - 5,130 clock-tree cells, 101 hold buffers, no clock net over a fanout of 8
+     - not read
+     - R13: release 1.1 from a clean checkout (T10)

@@ -249,3 +249,47 @@ So R13 cannot sign off, and release 1.1 is not released from it. The flow after 
 ``clock_trunk`` rule (the upper levels stay on Metal4 and Metal5 at the default width) and splits
 every clock net over a fanout of 8 after the tree builder (``lb_ct::split_fanout`` in
 ``flow/post_cts.tcl``), before the taps are balanced.
+
+T10: the clock-tree stage again with the fixes
+-----------------------------------------------
+
+The clock-tree stage of the flow after R13 (no ``clock_trunk`` rule, ``lb_ct::split_fanout 8``
+before the balancing) was run again on R13's placement (``3_place.odb``) at 4 threads, in a scratch
+folder, with ORFS's ``cts.tcl`` through the flow's ``run`` target::
+
+    [INFO FLW-0957] clock nets over a fanout of 8 split: 59 nets, 118 buffers added
+    [INFO FLW-0954] clk: 270 taps, mean register arrival 1.826 to 2.244 ns at slow, 787 delay buffers added
+    [INFO FLW-0954] clk: 270 taps, mean register arrival 2.164 to 2.283 ns at slow, 191 delay buffers added
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree stage (placement parasitics)
+     - R13
+     - T10
+   * - clock nets with more than 8 loads
+     - 59
+     - 0
+   * - ``clk`` registers, slow
+     - 2.001 to 2.212 ns (0.211)
+     - 2.034 to 2.212 ns (0.177)
+   * - ``clk`` registers, fast
+     - 0.955 to 1.060 ns (0.105)
+     - 0.970 to 1.060 ns (0.090)
+   * - ``clk`` SRAM clock pins, slow
+     - 1.744 to 1.902 ns
+     - 1.744 to 1.942 ns
+   * - clock-tree cells
+     - 4,935
+     - 5,130
+   * - hold buffers
+     - 125
+     - 101
+   * - setup after the stage's repair
+     - -0.137 ns
+     - -0.165 ns (``u_regs.cfg_pending``, TNS -0.4 ns)
+
+T10 did not route, so the extraction of the upper nets at default width, the routed spread and
+sign-off were not reached. ``flow/route_eco.tcl`` after R13 also counts fanout as sign-off does
+(antenna diodes aside), runs up to two more rounds while the extraction shows a violation, and
+stops the flow with an error when its final extraction still shows one; that change has not run.
