@@ -245,6 +245,16 @@ read from sign-off's reports and checked on the databases:
 - **LVS**: one item of 11 failed; which one is given only in the run's final report, which had not
   been written when this was read.
 
+The ECO revision's flow (``make eco`` inside the target, from the base's final database) stopped in
+its detailed route with ``DRT-0206 checkConnectivity error``: the router found a break in 25
+``ctree_clk_n*`` and 2 ``ctree_hclk_n*`` nets, the same 27 nets whose extraction fell into pieces,
+and ``eco/eco.tcl`` gave up after its attempts (``detailed route failed: DRT-0206``). So the wide
+wires of these nets are open at their branch points in the final database as the router reads it,
+not only in the extraction, and the LVS miss is likely the same opens (not confirmed: the LVS item's
+text was not read). ``make record`` therefore ran no ECO sign-off and cannot exit 0. The base's
+detailed route of R13 had ended without violation, so the breaks either formed after it (antenna
+rounds, routed repair, fill) or were not seen by its check; which, was not found.
+
 So R13 cannot sign off, and release 1.1 is not released from it. The flow after R13 drops the
 ``clock_trunk`` rule (the upper levels stay on Metal4 and Metal5 at the default width) and splits
 every clock net over a fanout of 8 after the tree builder (``lb_ct::split_fanout`` in
