@@ -153,6 +153,32 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
     }
 }
 
+# original load pins below a net, looked for through repair and hold buffers: input pins and the
+# block's output ports
+proc original_loads {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[info exists ::through($inst)]} {
+            set output [signal_pin $inst Output]
+            if {$output ne ""} {
+                lappend pins {*}[original_loads [$output getNet]]
+            }
+            continue
+        }
+        lappend pins $iterm
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend pins $bterm
+        }
+    }
+    return $pins
+}
+
 # original loads below a net: their count, whether one is an SRAM input, and the halves of the
 # setup cells among them
 proc reach {net} {
@@ -162,32 +188,17 @@ proc reach {net} {
     set loads 0
     set sram 0
     set halves {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[info exists ::through($inst)]} {
-            set output [signal_pin $inst Output]
-            if {$output ne ""} {
-                lassign [reach [$output getNet]] count memory sides
-                incr loads $count
-                set sram [expr {$sram || $memory}]
-                lappend halves {*}$sides
-            }
-            continue
-        }
+    foreach pin [original_loads $net] {
         incr loads
+        if {[string match *dbBTerm* $pin]} {
+            continue
+        }
+        set inst [$pin getInst]
         if {[[$inst getMaster] isBlock]} {
             set sram 1
         }
         if {[info exists ::setup($inst)]} {
             lappend halves [half $inst]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            incr loads
         }
     }
     set ::reached($net) [list $loads $sram [lsort -unique $halves]]
@@ -283,29 +294,6 @@ proc centre {box} {
 }
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-proc original_loads {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[info exists ::through($inst)]} {
-            set output [signal_pin $inst Output]
-            if {$output ne ""} {
-                lappend pins {*}[original_loads [$output getNet]]
-            }
-            continue
-        }
-        lappend pins $iterm
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            lappend pins $bterm
-        }
-    }
-    return $pins
 }
 set to_sink {}
 set to_driver {}
