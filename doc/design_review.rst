@@ -262,7 +262,7 @@ report, working stage delays from the kit's Liberty by hand. No tool was run for
        shorten the root edge to about 1,015 um and bring the latest registers to about 2.0 ns,
        but it changes the block's pin plan, which the integration notes give at x = 2,501 um.
        R13, with the pin unchanged, read the latest register at 2.212 ns at its clock-tree
-       stage and at 2.044 ns on its final database with the flow's extraction (no derates).
+       stage, and 2.169 ns routed with every net extracted (T11, no derates).
      - R13; open (pin position not changed)
    * - C2
      - The upper levels join items across a macro column by their straight distance, but no
@@ -283,8 +283,8 @@ report, working stage delays from the kit's Liberty by hand. No tool was run for
      - moderate
      - A tap-balancing pass on the first extraction of the routed repair, with a limit on the
        routed spread. Not yet taken: R12's routed database, extracted, reads 0.252 ns of spread
-       at slow against 0.173 ns at its clock-tree stage, and R13's final database 0.332 ns
-       against 0.211 ns, within the aim of about 0.4 ns.
+       at slow against 0.173 ns at its clock-tree stage, and R13's tree routed and fully
+       extracted (T11) 0.266 ns against 0.211 ns, within the aim of about 0.4 ns.
      - R12's and R13's routed clock reports; open
    * - C4
      - The Metal4 and Metal5 range applies to every clock net that clocks no register, about

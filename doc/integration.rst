@@ -85,9 +85,12 @@ The timing models carry the insertion delay of that tree, from the pin to the
 earliest and the latest register or SRAM clock pin with the 5% derates. Release
 1.1 changes it, since its tree is designed from the floorplan (LOBSTER-BIN
 floorplan, Clock tree): the top level must balance its own clocks to these
-figures, not to release 1.0's. In R13's models of the base revision, built by
-``make views-base`` from R13's final database, it is as follows for a rising
-edge:
+figures, not to release 1.0's. Release 1.1 is not signed off yet. In R13's
+models of the base revision, built by ``make views-base`` from R13's final
+database, it is as follows for a rising edge; R13's extraction left 27 upper
+nets of the tree without their wire, so its ``clk`` and ``hclk`` figures are
+low (the registers read 1.902 to 2.169 ns at slow, without derates, once those
+nets were routed again at the default width and extracted, run T11):
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +119,8 @@ edge:
 The earliest ``clk`` figure is an SRAM clock pin's: the SRAMs are clocked up to
 about 0.2 ns before the registers around them, which their read path uses. The
 registers alone read 1.712 to 2.044 ns at slow without derates in
-``scripts/clock_report.tcl`` on R13's final database and its extraction.
+``scripts/clock_report.tcl`` on R13's final database and its extraction, and
+1.902 to 2.169 ns in T11.
 
 ``rst_n`` may be asserted at any time. It is released through a two-flop
 synchronizer on ``clk``, so it has no input delay, a bound of 7.25 ns on its

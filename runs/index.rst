@@ -477,3 +477,15 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 5,130 clock-tree cells, 101 hold buffers, no clock net over a fanout of 8
      - not read
      - R13: release 1.1 from a clean checkout (T10)
+   * - T11
+     - 58ddc1f
+     - R13's 51 ``clock_trunk`` nets routed again at the default width on its database after the
+       routed repair, extracted at nominal, scratch session at 6 threads
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 after detailed routing; no net in pieces in the extraction (27 in R13)
+     - R13's cells; ``clk`` registers 1.902 to 2.169 ns at slow, 0.266 ns of spread
+     - not read
+     - R13: release 1.1 from a clean checkout (T11)

@@ -201,11 +201,13 @@ corner a session, without derates, as the own checks read it:
      - not recorded
      - 0.829 to 0.866 ns, 0.350 to 0.377 ns
 
-The spread grew from 0.211 ns at the clock-tree stage to 0.332 ns routed (finding C3), within the
-aim of about 0.4 ns; the latest register is 0.044 ns over the aim of about 2.0 ns in this measure.
+These figures are low: 27 upper nets of the tree are not annotated in ``6_final.spef`` (sign-off,
+below), so the report timed them without their wire. T11 (below) gives the tree's routed figures
+with every net annotated: 1.902 to 2.169 ns at slow (0.266 ns of spread).
 The base revision's timing models (``make views-base`` on R13's final database, 5% derates, rising
 edge) give ``clk`` 1.48 to 2.06 ns at slow, 0.97 to 1.32 ns at typical and 0.67 to 0.94 ns at
-fast, and ``hclk`` 0.78 to 0.82, 0.49 to 0.52 and 0.33 to 0.35 ns.
+fast, and ``hclk`` 0.78 to 0.82, 0.49 to 0.52 and 0.33 to 0.35 ns; they are low for the same
+reason, since the views' parasitics come from the same extraction.
 
 Sign-off of the base revision
 -----------------------------
@@ -303,3 +305,36 @@ T10 did not route, so the extraction of the upper nets at default width, the rou
 sign-off were not reached. ``flow/route_eco.tcl`` after R13 also counts fanout as sign-off does
 (antenna diodes aside), runs up to two more rounds while the extraction shows a violation, and
 stops the flow with an error when its final extraction still shows one; that change has not run.
+
+T11: the trunk routed again at the default width
+------------------------------------------------
+
+In a scratch session on R13's database after the routed repair (``5_route.odb``), the 51 nets of
+the ``clock_trunk`` rule lost the rule and their wires, and were routed again by the incremental
+global route and the detailed router at 6 threads (0 violations after four iterations, no
+connectivity error, 8,138,832 um of wire in all). ``flow/extract.tcl`` then extracted the database
+at nominal, and the own connectivity count of the SPEF found no net in pieces (85,136 nets; 27 in
+R13's). ``scripts/clock_report.tcl`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks, corner
+     - R13, ``6_final.spef`` (27 nets unannotated)
+     - T11, every net annotated
+   * - ``clk`` registers, slow
+     - 1.712 to 2.044 ns (0.332)
+     - 1.902 to 2.169 ns (0.266)
+   * - ``clk`` registers, fast
+     - 0.804 to 0.996 ns (0.192)
+     - 0.918 to 1.068 ns (0.150)
+   * - ``clk`` SRAM clock pins, slow
+     - 1.484 to 1.747 ns
+     - 1.615 to 1.839 ns
+   * - ``hclk`` registers, slow
+     - 0.829 to 0.866 ns
+     - 1.006 to 1.050 ns
+
+So the tree of R13, routed at the default width and fully extracted, reaches its registers at
+1.902 to 2.169 ns at slow: a spread of 0.266 ns within the aim of about 0.4 ns, and an insertion
+0.17 ns over the aim of about 2.0 ns. T11 was not repaired, filled or signed off.
