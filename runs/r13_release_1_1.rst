@@ -247,6 +247,20 @@ read from sign-off's reports and checked on the databases:
 - **LVS**: one item of 11 failed; which one is given only in the run's final report, which had not
   been written when this was read.
 
+Later groups, read at 17:35::
+
+    PASS  power        4 of 4 items passed, 2980 s
+    FAIL  routing      4 of 7 items passed, 4505 s
+    PASS  ir           2 of 2 items passed, 4925 s
+    PASS  rtl          6 of 6 items passed, 5715 s
+
+The routing check's 61 violations (``routing/violations.txt``) are all Min Area on Metal4 (30) and
+Metal5 (31) on the ``ctree_clk_n*`` and ``ctree_hclk_n*`` nets of the wide rule. Sign-off's power
+run gives 98.1 mW in all (R9 140.4 mW), of which its ``clock`` group of 5,047 instances takes
+34.9 mW (35.6%; 1.0: 76.8 mW, 55%), summed from ``power/instances.tsv`` over the instances that
+``power/clocks.log`` lists; its static IR drop is 0.33% on ``VDD`` and 0.32% on ``VSS`` (R9 0.552%
+and 0.408%).
+
 The ECO revision's flow (``make eco`` inside the target, from the base's final database) stopped in
 its detailed route with ``DRT-0206 checkConnectivity error``: the router found a break in 25
 ``ctree_clk_n*`` and 2 ``ctree_hclk_n*`` nets, the same 27 nets whose extraction fell into pieces,
