@@ -244,8 +244,7 @@ read from sign-off's reports and checked on the databases:
   2.682 ns of slew against 2.507 ns at slow. The routed repair's last round added antenna diodes
   to it after its last timing pass, and its final extraction printed the violation without
   failing the flow.
-- **LVS**: one item of 11 failed; which one is given only in the run's final report, which had not
-  been written when this was read.
+- **LVS**: one item of 11 failed (opens, below).
 
 Later groups, read at 17:35::
 
@@ -261,13 +260,42 @@ run gives 98.1 mW in all (R9 140.4 mW), of which its ``clock`` group of 5,047 in
 ``power/clocks.log`` lists; its static IR drop is 0.33% on ``VDD`` and 0.32% on ``VSS`` (R9 0.552%
 and 0.408%).
 
+The run had ended when its log was read at 17:54::
+
+    SIGNOFF FAIL lobster_bin (not signed off): 24 passed; failed: routing, drc, lvs, parasitics, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its final report (excerpt in ``runs/r13_signoff_excerpt.txt``, written by
+``scripts/signoff_excerpt.py``) gives each failed item:
+
+- ``lvs/opens``: 27 opens, the same 27 wide-rule nets, each in 2 to 5 pieces (``ctree_hclk_n215``
+  in 5); ``routing/opens``: the same 27 nets, for example ``ctree_clk_b202/A`` does not reach
+  ``ctree_clk_b203/X`` on ``ctree_clk_n203``. The wide wires are open at branch points in the
+  layout, not only in the extraction.
+- ``drc``: 30 ``M4.d`` and 31 ``M5.d`` (minimum metal area 0.144 um2), all on those nets, and
+  ``routing/rules`` the same 61 as Min Area.
+- ``parasitics``: the 27 nets at each corner.
+- ``electrical``: fanout, 59 pins over at every corner and mode; capacitance, ``fanout55747/X``
+  426.9 fF at slow, 383.4 fF at typical, 340 fF at fast; slew, 8 pins up to 2.682 ns at slow.
+
+Passing figures: setup +0.073 ns at slow (worst path ``u_vtx_in.head_entry[1]`` to
+``u_setup.b[0][48]``), hold +0.080 ns at fast and +0.210 ns at slow; clock-pin slew at typical
+93.3 ps against 150 ps (R9 141.77 ps); port skew 0.114 ns; sign-off's mean ``clk`` arrival 1.946 ns
+at slow and its clock skew 0.357 ns (both with the 27 nets unannotated); 84,995 placed cells,
+1,698,531 um2 of cells, 48.1% utilization; 8,135,351 um of wire; power 98.1 mW; IR drop 0.328%.
+
+The own checks of the base after sign-off: port registers pass all four rules (``vtx`` 195.5 um),
+the clock report as above, and the floorplan check fails one of seven: utilization 48.1% outside
+the check's 50 to 56% band around the specification's 53%. The designed tree and fewer hold buffers
+took 4,742 cells off R9's count, the outline is fixed, and no cells were added to make up the
+figure.
+
 The ECO revision's flow (``make eco`` inside the target, from the base's final database) stopped in
 its detailed route with ``DRT-0206 checkConnectivity error``: the router found a break in 25
 ``ctree_clk_n*`` and 2 ``ctree_hclk_n*`` nets, the same 27 nets whose extraction fell into pieces,
 and ``eco/eco.tcl`` gave up after its attempts (``detailed route failed: DRT-0206``). So the wide
 wires of these nets are open at their branch points in the final database as the router reads it,
-not only in the extraction, and the LVS miss is likely the same opens (not confirmed: the LVS item's
-text was not read). ``make record`` therefore ran no ECO sign-off and cannot exit 0. The base's
+not only in the extraction, and sign-off's LVS and routing checks find the same opens (above).
+``make record`` therefore ran no ECO sign-off and cannot exit 0. The base's
 detailed route of R13 had ended without violation, so the breaks either formed after it (antenna
 rounds, routed repair, fill) or were not seen by its check; which, was not found.
 

@@ -10,7 +10,7 @@ The congestion map at global route is `doc/images/congestion_r13.png` for R13 an
 
 **Status: release 1.0 is signed off at commit 027e272, run R11.** One `make record` from a clean checkout of 027e272 with an empty build folder, at its default `THREADS=8` (`runs/r11_make_record.rst`), rebuilt both revisions to GDS and gave **SIGNOFF PASS lobster_bin: 29 passed** and **SIGNOFF PASS lobster_bin_eco: 30 passed**, with both records leaving `runs/signoff.csv` unchanged. Every own check of the base passed (floorplan and scan targets, port registers, clock report, scan flush, four-state reset), and so did the ECO's change check. The target still exits with an error, because the ECO database's port-register check misses (below). The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R11's databases are R9's and R10's byte for byte (the same MD5 of `5_2_route.odb`, `6_final.odb` and `6_final.v` for the base, and of the ECO's `6_final.odb` and `6_final.v`), so every figure below, measured on R9, is R11's. R10, a clean checkout of 71d5dd3, gave the same verdicts, with the ECO's sign-off run again by its own command after the out-of-memory killer stopped it (`runs/r10_clean_checkout.rst`). The RTL is complete, meets the throughput and latency goals, passes its testbench, coverage and mutant thresholds, and is **frozen at commit 58ddc1f**. One own check of the ECO database misses (port registers, below), and the own aims listed under Open items remain. Records are in `runs/`, and `signoff/pending` is empty.
 
-**Release 1.1 is in progress and not yet signed off.** The flow on `main` builds the clock tree designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 270 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters below each tap and clock gate, and the taps are balanced by delay buffers. The plan was reviewed and its findings stand as C1 to C8 in `doc/design_review.rst`. Release 1.0 remains buildable from 027e272, and the table below is release 1.0's (R9's databases). R13 (`runs/r13_release_1_1.rst`) is `make record FLOW_THREADS=12 THREADS=8` from a clean checkout of ae31955: its flow ran from 11:10 to 15:48 and routed without overflow, DRC or antenna violation, with the routed repair's final extraction at +0.073 ns of setup and +0.080 ns of hold at slow. Its final database has 85,011 routed cells without fillers (89,753 in R9), 4,935 clock-tree cells (6,570), 367 hold buffers (3,172), 12,369 repair buffers (12,366), 887 antenna diodes (959), 8.11 m of wire (8.31 m) and 621,875 um of routed clock wire. At its clock-tree stage `clk` reached its registers at 2.001 to 2.212 ns at slow (0.211 ns of spread; 1.0's tree on the same flow 3.412 to 4.367 ns). Placed timing was -1.191 ns at detailed placement (TNS -45.4 ns) against the aim of -0.36 ns. **R13's base sign-off fails** (`runs/r13_release_1_1.rst`): setup and hold pass at every corner and mode, but 27 upper clock nets routed under the double-width rule `clock_trunk` are not annotated (the kit's extraction, in the flow and in sign-off, breaks their resistor network at branch points), 59 clock nets drive 16 loads against the fanout limit of 8 (the tree builder's roots under 57 clock gates and 2 taps), one `scan_en` tree net carries 426.9 fF against 300 fF after the routed repair's last antenna diodes, and one LVS item of 11 fails. The ECO revision's flow stopped in its detailed route on connectivity breaks in the same 27 nets, so their wide wires are open at branch points as the router reads the final database, and the ECO had no sign-off. R13 therefore cannot release 1.1. Routed again at the default width in a scratch session (T11), the same 51 upper nets extracted whole, and R13's tree then reached its registers at 1.902 to 2.169 ns at slow (0.266 ns of spread). The flow after R13 drops the rule and splits every clock net over a fanout of 8 after the tree builder; it has not had a full run.
+**Release 1.1 is in progress and not yet signed off.** The flow on `main` builds the clock tree designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 270 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters below each tap and clock gate, and the taps are balanced by delay buffers. The plan was reviewed and its findings stand as C1 to C8 in `doc/design_review.rst`. Release 1.0 remains buildable from 027e272, and the table below is release 1.0's (R9's databases). R13 (`runs/r13_release_1_1.rst`) is `make record FLOW_THREADS=12 THREADS=8` from a clean checkout of ae31955: its flow ran from 11:10 to 15:48 and routed without overflow, DRC or antenna violation, with the routed repair's final extraction at +0.073 ns of setup and +0.080 ns of hold at slow. Its final database has 85,011 routed cells without fillers (89,753 in R9), 4,935 clock-tree cells (6,570), 367 hold buffers (3,172), 12,369 repair buffers (12,366), 887 antenna diodes (959), 8.11 m of wire (8.31 m) and 621,875 um of routed clock wire. At its clock-tree stage `clk` reached its registers at 2.001 to 2.212 ns at slow (0.211 ns of spread; 1.0's tree on the same flow 3.412 to 4.367 ns). Placed timing was -1.191 ns at detailed placement (TNS -45.4 ns) against the aim of -0.36 ns. **R13's base sign-off fails** (`runs/r13_release_1_1.rst`): setup and hold pass at every corner and mode, but 27 upper clock nets routed under the double-width rule `clock_trunk` are not annotated (the kit's extraction, in the flow and in sign-off, breaks their resistor network at branch points), 59 clock nets drive 16 loads against the fanout limit of 8 (the tree builder's roots under 57 clock gates and 2 taps), one `scan_en` tree net carries 426.9 fF against 300 fF after the routed repair's last antenna diodes, and sign-off's LVS, routing and DRC checks find the same 27 nets open at branch points, with 61 minimum-area violations on them (SIGNOFF FAIL lobster_bin: 24 passed; routing, drc, lvs, parasitics and electrical failed). The own floorplan check also fails utilization: 48.1% against its 50 to 56% band, with 4,742 fewer cells than R9. The ECO revision's flow stopped in its detailed route on connectivity breaks in the same 27 nets, so their wide wires are open at branch points as the router reads the final database, and the ECO had no sign-off. R13 therefore cannot release 1.1. Routed again at the default width in a scratch session (T11), the same 51 upper nets extracted whole, and R13's tree then reached its registers at 1.902 to 2.169 ns at slow (0.266 ns of spread). The flow after R13 drops the rule and splits every clock net over a fanout of 8 after the tree builder; it has not had a full run.
 
 Release 1.0 against R13, the candidate for release 1.1 (not released: its sign-off fails, above). R13's own figures come from `scripts/clock_report.tcl`, `scripts/cell_kinds.tcl` and `scripts/clock_nets.tcl` on its databases and from the parts of its base sign-off that ran (`runs/r13_release_1_1.rst`):
 
@@ -23,11 +23,12 @@ Release 1.0 against R13, the candidate for release 1.1 (not released: its sign-o
 | Repair buffers | 12,366 | 12,369 (106,990 um2) |
 | Routed cells without fillers | 89,753 | 85,011 |
 | Cell and macro area, utilization | 3,406,310 um2, 51.2% | 3,201,764 um2, 48.1% |
-| Setup and hold slack at slow | +0.0677 ns, +0.256 ns (sign-off); +0.052 ns hold at fast | sign-off's slack check passes (42 of 42); +0.073 ns and +0.080 ns in the flow's final extraction |
+| Setup and hold slack | +0.0677 ns setup and +0.256 ns hold at slow, +0.052 ns hold at fast (sign-off) | +0.073 ns setup and +0.210 ns hold at slow, +0.080 ns hold at fast (sign-off, with 27 clock nets unannotated) |
+| Clock-pin slew at typical | 141.77 ps (limit 150 ps) | 93.3 ps |
 | Power, typical, workload | 140.4 mW, clock 76.8 mW (55%) | 98.1 mW, clock group 34.9 mW (35.6%) |
 | Static IR drop | 0.552% `VDD`, 0.408% `VSS` | 0.33% `VDD`, 0.32% `VSS` |
 | Wire length | 8.31 m | 8.11 m, of which clock nets 621,875 um |
-| Sign-off | SIGNOFF PASS, both revisions | base fails parasitics, electrical, routing and LVS; ECO flow stopped |
+| Sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL lobster_bin (24 passed; routing, DRC, LVS, parasitics, electrical failed); ECO flow stopped |
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
