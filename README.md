@@ -133,6 +133,10 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
   to the top level and by the three builder levels under the 88-register clock gates. The review's
   findings C1 (pin position), C3 (no balancing after routing), C5 (stage sizing without wire
   resistance) and C7 (root buffers larger than their loads) are open (`doc/design_review.rst`).
+- Utilization: R13 reads 48.1% (cells and macros over the core) against the specification's 53% and
+  the own floorplan check's 50 to 56% band, since the designed tree and its few hold buffers took
+  4,742 cells off R9's 89,753 and the outline is fixed by the specification. The check fails on
+  R13; no change was made to it or to the design to raise the figure.
 - Release 1.1 is not signed off: R13's base sign-off fails on parasitics (27 unannotated clock
   nets under the rule `clock_trunk`), on fanout (59 clock nets with 16 loads) and on one net's
   capacitance and slew, and one LVS item fails (above). The fixes to the first two are in the flow
