@@ -137,10 +137,11 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
   the own floorplan check's 50 to 56% band, since the designed tree and its few hold buffers took
   4,742 cells off R9's 89,753 and the outline is fixed by the specification. The check fails on
   R13; no change was made to it or to the design to raise the figure.
-- Release 1.1 is not signed off: R13's base sign-off fails on parasitics (27 unannotated clock
-  nets under the rule `clock_trunk`), on fanout (59 clock nets with 16 loads) and on one net's
-  capacitance and slew, and one LVS item fails (above). The fixes to the first two are in the flow
-  and were judged only at the clock-tree stage; the third needs the routed repair to time and fix
+- Release 1.1 is not signed off: R13's base sign-off fails on the 27 clock nets under the rule
+  `clock_trunk` (open at branch points: LVS, routing, DRC minimum area, parasitics), on fanout
+  (59 clock nets with 16 loads) and on one net's capacitance and slew (above). The fixes to the
+  first two are in the flow and were judged on R13's databases only (T10 at the clock-tree stage,
+  T11 routing the 51 nets again); the third needs the routed repair to time and fix
   the nets that its last antenna diodes change, and the flow to fail when its final check reports a
   slew, capacitance or fanout violation. A full `make record` of the changed flow takes about six
   and a half hours on this machine (R13: flow 4 h 38 min at 12 threads, then both revisions'
