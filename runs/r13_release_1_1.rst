@@ -283,6 +283,11 @@ Passing figures: setup +0.073 ns at slow (worst path ``u_vtx_in.head_entry[1]`` 
 at slow and its clock skew 0.357 ns (both with the 27 nets unannotated); 84,995 placed cells,
 1,698,531 um2 of cells, 48.1% utilization; 8,135,351 um of wire; power 98.1 mW; IR drop 0.328%.
 
+With ``--record`` the run wrote its figures (power 98.063 mW, setup +0.073253 ns, hold
++0.08019 ns, wire 8.13535e+06 um, cell area 1.69853e+06 um2) into the clone's ``runs/signoff.csv``;
+they were not carried into the project, whose record stays release 1.0's, since the run did not
+sign off.
+
 The own checks of the base after sign-off: port registers pass all four rules (``vtx`` 195.5 um),
 the clock report as above, and the floorplan check fails one of seven: utilization 48.1% outside
 the check's 50 to 56% band around the specification's 53%. The designed tree and fewer hold buffers
