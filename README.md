@@ -143,9 +143,11 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
   first two are in the flow and were judged on R13's databases only (T10 at the clock-tree stage,
   T11 routing the 51 nets again); the third needs the routed repair to time and fix
   the nets that its last antenna diodes change, and the flow to fail when its final check reports a
-  slew, capacitance or fanout violation. A full `make record` of the changed flow takes about six
-  and a half hours on this machine (R13: flow 4 h 38 min at 12 threads, then both revisions'
-  sign-off at 4 threads each).
+  slew, capacitance or fanout violation; that change to the routed repair is in the flow and has
+  not run. A full `make record` of the changed flow takes about seven to eight hours on this
+  machine: R13's flow took 4 h 38 min at 12 threads and the base's sign-off 2 h 5 min at 4
+  threads, and the ECO side, which R13 did not reach, took 79 minutes of flow and 98 minutes of
+  sign-off in R11.
 - 105 SRAM nets have a global route in the die margin beside a whole SRAM (R7's global route, which
   R9 shares); their SRAM inputs meet the slew limit after the routed repair's buffers beside the
   pins (R9 worst 0.530 ns against 0.595 ns).
