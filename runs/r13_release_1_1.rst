@@ -288,7 +288,8 @@ With ``--record`` the run wrote its figures (power 98.063 mW, setup +0.073253 ns
 they were not carried into the project, whose record stays release 1.0's, since the run did not
 sign off.
 
-The own checks of the base after sign-off: port registers pass all four rules (``vtx`` 195.5 um),
+The own checks of the base after sign-off: scan flush passes (8 chains, 4,454 shift cycles at
+40 ns), the four-state reset check passes, port registers pass all four rules (``vtx`` 195.5 um),
 the clock report as above, and the floorplan check fails one of seven: utilization 48.1% outside
 the check's 50 to 56% band around the specification's 53%. The designed tree and fewer hold buffers
 took 4,742 cells off R9's count, the outline is fixed, and no cells were added to make up the
@@ -300,7 +301,7 @@ its detailed route with ``DRT-0206 checkConnectivity error``: the router found a
 and ``eco/eco.tcl`` gave up after its attempts (``detailed route failed: DRT-0206``). So the wide
 wires of these nets are open at their branch points in the final database as the router reads it,
 not only in the extraction, and sign-off's LVS and routing checks find the same opens (above).
-``make record`` therefore ran no ECO sign-off and cannot exit 0. The base's
+``make record`` therefore ran no ECO sign-off; it ended at 18:13 with exit status 2. The base's
 detailed route of R13 had ended without violation, so the breaks either formed after it (antenna
 rounds, routed repair, fill) or were not seen by its check; which, was not found.
 
