@@ -42,8 +42,12 @@ set_timing_derate -late -net_delay 1.05
 # test pins
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set test_level [expr {$mode eq "shift" ? 1 : 0}]
-    # scan_en is held low in functional operation and high while shifting, so only one path through each scan mux is live
-    set_case_analysis $test_level [get_ports scan_en]
+    # scan_en is held low in functional operation, so only the functional path through each scan mux is live;
+    # in the shift mode it is left free, so that its transitions are timed against the shift clock with the
+    # 16 ns test budget at every scan flip-flop, clock gate and SRAM enable gate
+    if {$mode eq "func"} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
     # scan_mode is static in both modes, low in functional operation and high while shifting
     set_case_analysis $test_level [get_ports scan_mode]
 } else {
@@ -75,7 +79,8 @@ set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[
 set ahb_out [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set irq_out [get_ports irq]
 
-# hclk: hresetn is released synchronously by the system, so it is timed as a data input for recovery and removal
+# hclk: hresetn is the AHB-Lite HRESETn, released synchronously by the system, so it is timed as a data input
+# for recovery and removal with the AHB-Lite budget
 set hresetn_in [get_ports hresetn]
 
 # clk: static test inputs, timed in the flow where they are left free
@@ -101,21 +106,27 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core -max $budget(rnd) $rnd_out
     set_input_delay {*}$core -max $budget(other) [concat $test_in $core_scan_in]
     set_output_delay {*}$core -max $budget(other) $core_scan_out
-    set_input_delay {*}$fabric -max $budget(ahb) $ahb_in
+    set_input_delay {*}$fabric -max $budget(ahb) [concat $ahb_in $hresetn_in]
     set_output_delay {*}$fabric -max $budget(ahb) $ahb_out
     set_output_delay {*}$fabric -max $budget(irq) $irq_out
-    set_input_delay {*}$fabric -max $budget(other) [concat $hresetn_in $fabric_scan_in]
+    set_input_delay {*}$fabric -max $budget(other) $fabric_scan_in
     set_output_delay {*}$fabric -max $budget(other) $fabric_scan_out
 }
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    # the flow leaves scan_en free so that shift paths get hold repair; its setup is timed against the 40 ns
-    # shift clock in the shift mode, not against the core period that the flow uses
+    # the flow leaves scan_en free so that shift paths get hold repair; its setup is timed by sign-off in the
+    # shift mode, against the 40 ns shift clock with the 16 ns test budget, not against the core period
     set_false_path -setup -from [get_ports scan_en]
 }
 set_input_delay {*}$core -min 0.0 [concat $vtx_in $mem_in $rnd_in $test_in $core_scan_in]
 set_output_delay {*}$core -min 0.0 [concat $vtx_out $mem_out $rnd_out $core_scan_out]
 set_input_delay {*}$fabric -min 0.0 [concat $ahb_in $hresetn_in $fabric_scan_in]
 set_output_delay {*}$fabric -min 0.0 [concat $ahb_out $irq_out $fabric_scan_out]
+
+if {$mode eq "shift"} {
+    # scan_en: while shifting it also reaches the hclk chain's flip-flops and clock gates, so there it is bound by the 40 ns
+    # shift period with its test budget, in place of the core period that bounds the crossings
+    set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+}
 
 # rst_n: asserted asynchronously and released through the core's two-flop synchroniser, so bound its wire delay to one core period
 set_max_delay 7.25 -ignore_clock_latency -from [get_ports rst_n]

@@ -128,7 +128,6 @@ module lb_parser (
 
   reg [3:0] queue_ok;
   reg [3:0] credit_ok;
-  reg [3:0] room_ok;
   reg [3:0] spare_ok;
 
   always @(*) begin : lane_terms
@@ -138,7 +137,6 @@ module lb_parser (
       margin = margin_last[4*lane +: 4];
       queue_ok[lane] = lane_queue_free[3*lane +: 3] > {1'b0, pending};
       credit_ok[lane] = margin > $signed({2'b00, pending});
-      room_ok[lane] = margin >= 4'sd0;
       spare_ok[lane] = margin > 4'sd0;
     end
   end
@@ -162,10 +160,11 @@ module lb_parser (
 
   // an off-screen completing vertex also waits until its first covered tile is in a lane
   // whose appends all have output queue entries, or is written, or turns out not to exist;
-  // in the cycle its request enters the lane, that lane needs one entry more than it reports
+  // every lane needs one entry more than its appends that may fill, since the lane issues
+  // no append, not even one that cannot fill, without a free entry beyond its reservations
   assign last_beat_ok = (position == 2'd0) ? (launch & on_screen_now)
-                                           : (launched & (on_screen | resolved | (req_seen & (&room_ok)) |
-                                                          (req_current & (&spare_ok))));
+                                           : (launched & (on_screen | resolved |
+                                                          ((req_seen | req_current) & (&spare_ok))));
 
   // protocol errors
   wire first_beat = list_state == IDLE;

@@ -292,15 +292,16 @@ module lb_regs (
     end
   end
 
-  // keep the staged bundle out of reset so that a fabric reset never changes it while the core may be copying it
+  // keep the staged bundle out of reset so that a fabric reset never changes it while the core may be copying it;
+  // an APPLY stages the registers, and the first return of the core after hresetn stages the defaults
   always @(posedge hclk) begin
     if (stage_registers) begin
-      staged_param_base <= param_base;
-      staged_list_base <= list_base;
-      staged_alloc_base <= alloc_base;
-      staged_alloc_limit <= alloc_limit;
-      staged_last_tx <= screen_x;
-      staged_last_ty <= (screen_y > 5'd23) ? 5'd23 : screen_y;
+      staged_param_base <= apply_write ? param_base : RESET_PARAM_BASE;
+      staged_list_base <= apply_write ? list_base : RESET_LIST_BASE;
+      staged_alloc_base <= apply_write ? alloc_base : RESET_ALLOC_BASE;
+      staged_alloc_limit <= apply_write ? alloc_limit : RESET_ALLOC_LIMIT;
+      staged_last_tx <= apply_write ? screen_x : RESET_LAST_TX;
+      staged_last_ty <= apply_write ? ((screen_y > 5'd23) ? 5'd23 : screen_y) : RESET_LAST_TY;
     end
   end
 
