@@ -3,7 +3,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/lobster_bin.toml
 THREADS ?= 8
 
-.PHONY: all ci bench function early model signoff record clean xcheck increment-check mutant-proofs mutant-proofs-bad
+.PHONY: all ci bench bench-tiles2 function early model signoff record clean xcheck increment-check mutant-proofs mutant-proofs-bad
 all: ci
 
 include flow/flow.mk
@@ -18,6 +18,10 @@ bench:
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+# the screen-covering run with TILES of 2, which the sign-off bench cannot build
+bench-tiles2:
+	tclsh scripts/two_tile_bench.tcl
 
 # constraints and taps on the placed database
 early: flow-ci
