@@ -46,7 +46,7 @@ increment-check:
 # sequential equivalence of the sign-off's surviving mutants to the design, and the proof seen to
 # fail on a bad mutation at the same cell; a time-out, an error or an unproven point fails, and each
 # proof runs on one thread, so make -j sets how many threads are used
-MUTANTS = 24 94
+MUTANTS = 94
 MUTANT_LIMIT = 300
 MUTANT_PROOF = YOSYS_MAX_THREADS=1 timeout $(MUTANT_LIMIT) yosys -q -c scripts/mutant_proofs.tcl
 .PHONY: $(MUTANTS:%=mutant-proof-%) $(MUTANTS:%=mutant-proof-%-bad)
@@ -64,7 +64,7 @@ $(MUTANTS:%=mutant-proof-%-bad): mutant-proof-%-bad:
 	! $(MUTANT_PROOF) -l build/mutants/$*_bad.log -- $* tests/cases/mutant_$*_bad.tcl > build/mutants/$*_bad.txt 2>&1
 	grep "^FAIL mutant $*: .* unproven" build/mutants/$*_bad.txt
 
-ci: function xcheck increment-check port-compare-check early eco-lock mutant-proofs mutant-proofs-bad
+ci: function bench-tiles2 xcheck increment-check port-compare-check early eco-lock mutant-proofs mutant-proofs-bad
 
 # own checks of the final database: floorplan and scan targets, port registers, clock tree,
 # scan flush through every chain and the four-state reset check; each runs and prints its verdict

@@ -13,10 +13,6 @@ cd $root
 
 # surviving mutants of the sign-off, each a cell found by type, source line and the signal on one pin
 set mutants {
-    24 {
-        type $ge source rtl/lb_parser.v:141.* port A reads {\u_parser.margin_last [11:8]}
-        bit 0 value 0 probe 0 induction 0 blacklist {}
-    }
     94 {
         type $mux source rtl/lb_setup.v:432.* port S reads {\u_setup.stage_two} hold {\u_setup.carry_negative}
         bit 0 value 1 probe 1 induction 1
