@@ -63,9 +63,11 @@ Findings
      - serious
      - At the release the fabric applies its staged bundle again, and
        ``vtx_ready`` stays low until it is copied and the tail tables are
-       cleared.
+       cleared. After ``hresetn`` the staged bundle holds the defaults.
      - ``test=core_reset`` (``rst_n`` in mid-list, then a full list checked at
-       the programmed addresses)
+       the programmed addresses); ``test=fabric_reset`` (``hresetn`` in
+       mid-list, registers written without ``APPLY``, then ``rst_n``: the next
+       list uses the defaults)
    * - 5
      - An AHB access in the first cycle after ``hresetn`` is lost when a
        synchronizer keeps the slave in reset for the master's first address
@@ -115,8 +117,11 @@ Findings
    * - 11
      - One triangle per three cycles holds only within long strips.
      - minor
-     - The figure is the steady state within strips of at least 64 vertices;
-       strip starts and ends of list are reported apart.
+     - The figure holds from the sixth triangle of a strip to its last, in
+       strips of at least 64 vertices whose tiles no earlier strip of the list
+       has written; strip starts and ends of list are reported apart. A strip
+       over part of an earlier strip's tiles took up to 3.098 cycles per
+       triangle in a simulation outside the testbench (listed in the README).
      - ``test=workload``
    * - 12
      - The die was not 1.6:1, because the ratio was applied to the core.
@@ -165,10 +170,14 @@ Findings
        apart from the locked figure.
      - serious
      - The last beat of an off-screen completing vertex is held until the
-       append of its first covered tile has been issued, and the case counts
-       in the locked figure.
+       append of its first covered tile is in its lane and every lane has an
+       output-queue entry to spare beyond its appends that may fill, or until
+       that append is written, and the case counts in the locked figure.
      - ``test=large`` (off-screen completing vertices, figure reported
-       separately and within 12)
+       separately and within 12; then completing vertices above the screen
+       behind a full lane 0 output queue with ``mem_ready`` at one edge in
+       four); ``make bench-tiles2`` (screen-covering triangles with
+       ``TILES`` of 2 and ``mem_ready`` at 70%)
    * - R5
      - Prefetched blocks survive a configuration change: frames alternate list
        regions A and B, the lanes still hold blocks from A in frame 2, and

@@ -80,6 +80,9 @@ Clocks and resets
 ``clk`` and ``hclk`` are asynchronous to each other. Every crossing between
 them enters a synchronizer or a bundle qualified by one, so the constraints
 bound the wire delay of each direction to 7.25 ns and set no hold relation.
+The crossings need ``hclk`` between 0.2 and 2 times the frequency of ``clk``.
+With ``hclk`` faster the core may not come up after ``rst_n``, and with
+``hclk`` slower a protocol-error event can be lost.
 Each clock enters at its north pin and is distributed by the block's own tree.
 The timing models carry the insertion delay of that tree, from the pin to the
 earliest and the latest register or SRAM clock pin with the 5% derates. Release
@@ -129,6 +132,11 @@ wire delay and no hold check. ``hresetn`` must be released synchronously to
 directly. It is timed as a data input on ``hclk`` for recovery and removal.
 With ``scan_mode`` high both reset pins act directly on their flip-flops.
 
+The memory arbiter's port, the renderer's input and the geometry engine's
+output must be reset with ``rst_n``, because ``rst_n`` withdraws
+``mem_valid``, ``rnd_valid`` and ``vtx_ready`` at once and the vertex port
+starts again at beat 0.
+
 Port budgets
 ------------
 
@@ -168,17 +176,31 @@ a budget of 16 ns in and out.
      - ``hclk``
      - 7.6 ns out
      - 7.6 ns out
-   * - ``hresetn``, ``scan_in[7]``, ``scan_out[7]``
+   * - ``hresetn``
+     - ``hclk``
+     - 7.6 ns in
+     - 7.6 ns in
+   * - ``scan_in[7]``, ``scan_out[7]``
      - ``hclk``
      - 2.9 ns
      - 2.9 ns
-   * - ``scan_en``, ``scan_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - 2.9 ns
      - 2.9 ns
+   * - ``scan_en``, ``scan_mode``
+     - ``clk``
+     - held low
+     - held low
 
-The budgets of ``scan_en``, ``scan_mode`` and ``hresetn`` are the
-specification's default for ports outside the named interfaces.
+``hresetn`` is the AHB-Lite HRESETn and has the AHB-Lite budget. The scan
+chain ports have the specification's default for ports outside the named
+interfaces. In the ``func`` mode ``scan_en`` and ``scan_mode`` are held low by
+case analysis. In the ``shift`` mode ``scan_mode`` is held high, and
+``scan_en`` is left free, so that its transitions are timed against the 40 ns
+shift clock with the 16 ns budget at every scan flip-flop, clock gate and SRAM
+enable gate. The layout flow times the functional clocks with ``scan_en`` left
+free, so that its hold is repaired, and does not time its setup.
 
 Supplies
 --------

@@ -48,10 +48,11 @@ Port               Dir    Width  Meaning
 =================  =====  =====  ==============================================
 
 Clock ``clk``, south edge, budget 4.7 ns in and out. Once offered, a beat and
-``mem_valid`` stay unchanged until the beat is transferred. Every beat carries
-its own address. A burst is one beat (parameter data) or two beats at
-consecutive addresses (a list block), and the beats of a burst are never
-separated by other beats.
+``mem_valid`` stay unchanged until the beat is transferred or ``rst_n`` falls.
+Every beat carries its own address. A burst is one beat (parameter data) or two
+beats at consecutive addresses (a list block), and the beats of a burst are
+never separated by other beats. ``rst_n`` can end a burst after its first
+beat.
 
 Renderer handoff
 ~~~~~~~~~~~~~~~~
@@ -115,8 +116,9 @@ the two vertices before it. Triangle ``k`` of a strip (``k`` from 0) is
 completed by vertex ``k + 2`` and has winding ``k[0]``.
 
 An end of list is one beat with ``vtx_eol`` high, sent in place of beat 0 of a
-vertex. It also ends the strip. ``vtx_list`` is taken from the first beat of a
-list and must stay the same until its end-of-list beat.
+vertex. It also ends the strip. ``vtx_eos`` on an end-of-list beat is ignored
+and is not a protocol error. ``vtx_list`` is taken from the first beat of a
+list and must stay the same up to and including its end-of-list beat.
 
 Protocol errors raise the protocol-error event and are otherwise handled as
 follows:
@@ -161,7 +163,8 @@ Lists
 
 A list is a chain of 32-byte blocks. Words 0 to 6 of a block are pointer slots
 and word 7 is the link word. Word ``w`` is in bytes ``4w`` to ``4w + 3``, so a
-block is written as two beats: words 0 to 3, then words 4 to 7.
+block is written as two beats: words 0 to 3, then words 4 to 7. Both beats of
+a block are written with all strobes set.
 
 =======  =========================================================
 Bits     Link word field
@@ -206,17 +209,20 @@ Timing at the ports
 ============================================  ===============================
 Figure                                        Bound
 ============================================  ===============================
-cycles per triangle within strips of at       at most 3.0
-least 64 vertices, triangles of up to four
-tiles, memory port always ready
+cycles per triangle from the sixth triangle   at most 3.0
+of a strip to its last, in strips of at
+least 64 vertices whose tiles no earlier
+strip of the list has written, triangles of
+up to four tiles, memory port always ready
 acceptance of a completing beat to the        at most 12 cycles
 block-buffer write of its first tile
 ============================================  ===============================
 
 The first tile is the tile of the completing vertex, clamped to the screen. For
 a completing vertex off the screen it is the first covered tile in walk order,
-and the beat is accepted only after that tile's append has been issued, so the
-same bound holds. The latency is measured by the design's latency monitor and
+and the beat is accepted only once that tile's append is in its lane and every
+lane has an output-queue entry to spare beyond its appends that may fill, or
+the append has been written, so the same bound holds. The latency is measured by the design's latency monitor and
 read in ``SNAP_LATENCY``.
 
 ``vtx_ready`` is low for the last beat of a completing vertex until the block
@@ -265,7 +271,9 @@ Offset  Name                  Access  Reset         Fields
                                                     ``SNAPSHOT_BUSY``, bit 2 ``CORE_IN_RESET``
 0x00C   ``IRQ_STATUS``        RW1C    0             bit 0 list done, bit 1 allocator
                                                     overflow, bit 2 protocol error,
-                                                    bit 3 core reset
+                                                    bit 3 core reset (set when the
+                                                    fabric sees the core enter reset,
+                                                    so not at power-up)
 0x010   ``IRQ_ENABLE``        RW      0             bits 3:0, as ``IRQ_STATUS``
 0x020   ``PARAM_BASE``        RW      0x00000000    bits 31:4
 0x024   ``LIST_BASE``         RW      0x01000000    bits 31:5
@@ -291,7 +299,8 @@ phase that ends at or before edge 6 and 0 from the data phase that ends at edge
 7. After a release of ``rst_n`` it follows Reset release above. It also reads 1
 while ``rst_n`` alone is low.
 ``CONTROL.SNAPSHOT`` is ignored while ``CORE_IN_RESET`` is 1. The snapshot counters wrap.
-``SNAP_TRIANGLES`` and ``SNAP_LISTS`` count from the release of ``rst_n``.
+``SNAP_TRIANGLES``, ``SNAP_LISTS`` and ``SNAP_DROPPED`` count from the release
+of ``rst_n``.
 ``SNAP_ALLOC`` counts the lanes' prefetched blocks as handed out, so once the
 allocator is exhausted it can read up to four blocks beyond ``ALLOC_LIMIT``.
 
@@ -313,6 +322,13 @@ When the core leaves reset, the fabric applies its staged bundle again by
 itself and sets ``APPLY_PENDING`` for it. After ``hresetn`` the staged bundle
 holds the register defaults. Software must wait for ``APPLY_PENDING`` to clear
 before it writes ``APPLY``, because a write while it is set is ignored.
+
+After a release of ``rst_n``, software writes ``APPLY`` only after a read of
+``STATUS`` that shows both ``CORE_IN_RESET`` and ``APPLY_PENDING`` at 0. The
+fabric sets ``APPLY_PENDING`` for its own apply in the cycle in which
+``CORE_IN_RESET`` clears, and a read of ``STATUS`` takes both bits from one
+cycle. An ``APPLY`` written after a read that shows ``CORE_IN_RESET`` at 1 can
+reach the fabric after its own apply has started, and is then ignored.
 
 Snapshot
 ~~~~~~~~
@@ -351,10 +367,19 @@ Configuration write during a list after an apply       does not reach the core
 ``rst_n`` alone, in mid-list                           list abandoned, core-reset event, registers
                                                        kept, staged bundle applied again at
                                                        release, tail tables cleared; ports idle
-                                                       until both are done
+                                                       until both are done. ``mem_valid``,
+                                                       ``rnd_valid`` and ``vtx_ready`` fall at
+                                                       once, so an offered beat can be withdrawn,
+                                                       a block's burst can end after its first
+                                                       beat, the handoff can end without its
+                                                       ``rnd_last`` record, and the geometry
+                                                       engine can be left holding beat 1 or 2 of
+                                                       a vertex while the vertex port starts
+                                                       again at beat 0
 ``rst_n`` alone during a pending snapshot              snapshot cancelled, ``SNAPSHOT_BUSY``
                                                        clears; the next snapshot completes
 ``rst_n`` alone after a completed list                 no list-done event is invented
+``rst_n`` alone while an event crosses to the fabric   the event may be lost
 ``hresetn`` alone                                      registers to defaults, ``irq`` low; core
                                                        keeps its configuration and work; events
                                                        during the reset, and in the few cycles

@@ -147,8 +147,16 @@ Walk order
 The first tile of a triangle is the tile that holds its completing vertex,
 clamped to the screen. Windows are 2x2 tiles with their lower corner at
 ``(tx_min + 2i, ty_min + 2j)``. The walk begins with the window that holds the
-first tile, then visits the other windows of the box in raster order and skips
-the first when it comes to it. With ``TILES`` of 4 a window takes one cycle.
+first tile and then visits the other windows of the box in this order:
+
+* the windows to its left in its row, from right to left
+* the rows below it, nearest first, the first of them from left to right and
+  each next one in the other direction
+* the windows to its right in its row, from left to right
+* the rows above it, nearest first, the first of them from right to left and
+  each next one in the other direction
+
+With ``TILES`` of 4 a window takes one cycle.
 With ``TILES`` of 2 or 3, a window with ``k`` tiles inside the box takes
 ``ceil(k / TILES)`` cycles. A box of up to four tiles takes at most two walker
 cycles for every ``TILES`` from 2 to 4.
@@ -276,7 +284,8 @@ walk takes a reservation in the same way, since it may queue a closing block. An
 simulation if an append counted as unable to fill does fill.
 
 Six entries let a strip whose triangles give a lane two appends each (boxes of
-1x3, 1x4, 3x1 and 4x1 tiles) run at full rate. At a launch, the three windows
+1x3, 1x4, 3x1 and 4x1 tiles) run at full rate on tiles that no earlier strip
+of the list has written. At a launch, the three windows
 still to come from the two triangles ahead, the first append of the new
 triangle, and the two blocks that the lane fills together once in seven
 triangles take six entries, while the appends already in the lane follow the
@@ -328,18 +337,31 @@ queue entries directly, which come from a flip-flop in the lane.
 
 The last beat of the completing vertex is accepted at the port only after its
 triangle has been launched. For a completing vertex off the screen it is also
-held until the append of the first covered tile is in its lane with a
-reservation for it and every append ahead, until that append is written, or
-until the walk has finished without a covered tile. In the cycle in which the
-request enters the lane, every lane must have more free entries than appends
-that may fill, and later one free entry for each. The ``vtx_ready`` flip-flop
-is computed one cycle ahead from these conditions, so that a beat that
-completes a vertex never waits in the skid buffer.
+held until the walk has finished without a covered tile, until the append of
+the first covered tile has been written, or until that append is in its lane
+and every lane has more free output-queue entries than appends that may fill.
+That last condition is checked in the cycle in which the request enters the
+lane and in every later cycle. Every lane needs the entry to spare, because a
+lane issues no append, not even one that cannot fill, without a free entry
+beyond its reservations. The ``vtx_ready`` flip-flop is computed one cycle
+ahead from these conditions, so that a beat that completes a vertex never
+waits in the skid buffer.
 
-In steady state within a strip, with the memory port always ready and
-triangles of up to four tiles, every condition holds at each launch and the
-binner takes one triangle every three cycles. Strip starts (two vertices that
-complete nothing) and ends of list cost extra cycles and are reported apart.
+In a strip whose tiles no earlier strip of the list has written, with the
+memory port always ready and triangles of up to four tiles, every condition
+holds at each launch from the sixth triangle to the last, and the binner takes
+one triangle every three cycles. Strip starts (two vertices that complete
+nothing) and ends of list cost extra cycles and are reported apart. Before the
+sixth triangle a launch can wait up to three cycles while a block of the
+previous strip holds an output-queue entry, because every append to a tile
+that has not yet filled in the strip counts as one that may fill. A strip that
+covers part of an earlier strip's tiles, in boxes that give a lane two appends,
+can lose single cycles anywhere in the strip. A lane's fill record counts the
+appends to the lane's other tile as its own, so the sixth append after a fill
+counts as one that may fill. In a simulation outside the testbench, four
+strips of 4x1-tile triangles, each two tiles right of the one before, took up
+to 3.098 cycles per triangle over a strip.
+
 The parameter writer's two-beat buffer holds out against the blocks of four
 lanes that fill together only because the memory port serves the parameter
 writer ahead of the lanes.
