@@ -1,0 +1,97 @@
+R14: release 1.1 with the repaired RTL, from a clean checkout
+===========================================================
+
+R14 is ``make record FLOW_THREADS=12 THREADS=8`` in a clean clone of commit b6e9c5a beside the
+working tree, with ``build`` a link to an empty folder. The target started at 01:17 UTC. It is the
+first full run of the flow after R13: the upper clock levels routed at default width (no
+``clock_trunk`` rule), every clock net over a fanout of 8 split after the tree builder, and a routed
+repair that counts fanout as sign-off does and stops with an error when its final extraction still
+shows a violation. It is also the first layout of the RTL frozen at b6e9c5a: an off-screen
+completing vertex waits for an output-queue entry to spare in every lane, and the staged bundle
+after ``hresetn`` is the defaults. Its constraints time ``hresetn`` with the AHB-Lite budget of
+7.6 ns and ``scan_en`` in the ``shift`` mode.
+
+At 01:45, during detailed placement, the clone was moved on to commit 9931a29, which adds the bench
+phases, the two-tile run, the mutant proof list and the documents. No input of the flow changed
+between the two commits (``git diff --stat b6e9c5a 9931a29`` names no file under ``rtl/``,
+``flow/``, ``constraints/``, ``eco/`` or ``signoff/``), so the sign-off of R14 judges the testbench
+of 9931a29.
+
+Placement
+---------
+
+Global placement took 1,194 s at 12 threads (R13: 2,217 s). ``scripts/port_registers.tcl`` on
+``3_place.odb`` passes all four rules: ``vtx`` farthest 195.5 um from its west pin (limit 300),
+160.6 um at most from the north core edge (``vtx_data[11]``), ``mem`` 164.1 um, ``rnd`` 115.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's metrics, slow, ideal clocks
+     - R13
+     - R14
+   * - Global placement WNS, TNS
+     - -4.091 ns, -1,416.5 ns
+     - -1.333 ns, -40.8 ns
+   * - Detailed placement WNS, TNS
+     - -1.191 ns, -45.4 ns
+     - -0.757 ns, -1.77 ns
+
+The aim of -0.36 ns at detailed placement is not met. The difference from R13 in global placement
+is not traced to one cause: the RTL change adds a constant load to the staged bundle and a term to
+the parser's acceptance, and the placement starts from another netlist.
+
+Clock tree
+----------
+
+The script's log::
+
+    [INFO FLW-0956] clk: longest edge of each level 642/651/357/595 um
+    [INFO FLW-0952] clk: 7707 sinks in 161 groups, 112 clock gates; 4 levels of fanout 4/4/4/8 above the taps, repeaters per level 0/0/0/0, 0 on the root edge of 1884 um
+    [INFO FLW-0953] 221 clock buffers placed above the taps and at them, 169 tap nets and 112 gate nets left to the tree builder
+    [INFO FLW-0957] clock nets over a fanout of 8 split: 65 nets, 130 buffers added
+    [INFO FLW-0954] clk: 273 taps, mean register arrival 1.786 to 2.262 ns at slow, 850 delay buffers added
+    [INFO FLW-0954] clk: 273 taps, mean register arrival 2.175 to 2.307 ns at slow, 163 delay buffers added
+    [INFO FLW-0954] hclk: 8 taps, mean register arrival 1.079 to 1.086 ns at slow, 0 delay buffers added
+
+The stage's repair ended at +0.014 ns of setup with 7 buffers and 30 resized cells, and added 148
+hold buffers. After the stage (``4_1_cts.odb``, placement parasitics, ``scripts/clock_report.tcl``,
+``scripts/cell_kinds.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree stage
+     - R13
+     - R14
+   * - ``clk`` registers at slow
+     - 2.001 to 2.212 ns (0.211)
+     - 2.051 to 2.301 ns (0.250)
+   * - ``clk`` registers at fast
+     - not recorded
+     - 0.965 to 1.143 ns (0.178)
+   * - ``clk`` SRAM pins at slow
+     - 1.744 to 1.902 ns
+     - 1.889 to 1.967 ns
+   * - ``hclk`` registers at slow
+     - 1.044 to 1.070 ns
+     - 0.995 to 1.008 ns
+   * - clock-tree cells
+     - 4,935
+     - 5,073
+   * - hold buffers
+     - 125
+     - 148 (2,417 um2; 25 within 25 um of their load, median 55 um)
+   * - repair buffers
+     - 12,108
+     - 12,332
+   * - clock nets over a fanout of 8
+     - 59
+     - 0 (65 split)
+
+Global route
+------------
+
+Global routing took 378 s with no overflow (Metal2 33.1%, Metal3 38.0%, Metal4 10.4%, Metal5
+7.9%) and 9,906,292 um of wire. The flow's metrics at global route read -0.702 ns setup (TNS
+-16.8 ns) and -0.053 ns hold, with 410 slew and 3 capacitance violations for the routed repair.

@@ -81,15 +81,16 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 ## Use
 
-The test command, run by CI, is `make -j 3 ci`: the lock, design, bench, coverage and mutant checks of `signoff`, the four-state reset check, the equivalence proof of the lookahead increment (`scripts/increment_check.sh`, also run on a copy made bad by `tests/cases/lb_increment_bad.sed`, where it must fail), the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, the port-slack comparison on its short test lists (`make port-compare-check`, which must fail on the bad list), the lock check of the ECO revision's configuration, and the equivalence proofs of the two surviving mutants (`make mutant-proofs`, also run on bad mutations from `tests/cases/`, where they must fail).
+The test command, run by CI, is `make -j 3 ci`: the lock, design, bench, coverage and mutant checks of `signoff`, the bench's screen-covering run with `TILES` of 2 (`make bench-tiles2`), the four-state reset check, the equivalence proof of the lookahead increment (`scripts/increment_check.sh`, also run on a copy made bad by `tests/cases/lb_increment_bad.sed`, where it must fail), the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, the port-slack comparison on its short test lists (`make port-compare-check`, which must fail on the bad list), the lock check of the ECO revision's configuration, and the equivalence proof of the surviving mutant (`make mutant-proofs`, also run on a bad mutation from `tests/cases/`, where it must fail).
 
 | Command | Does |
 |---|---|
 | `make ci` | the CI checks above |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make bench-tiles2` | the testbench's `test=screen_cover` with `TILES` of 2, which the sign-off bench cannot build, for seeds 1 to 3 (`scripts/two_tile_bench.tcl`, about 80 s) |
 | `make increment-check` | the equivalence proof of `rtl/lb_increment.v` against + 1, and its failure on the bad copy |
-| `make mutant-proofs` | the proofs that mutants 24 and 94 are equivalent to the design, one thread each (`scripts/mutant_proofs.tcl`, 44 s with `-j2` at 154fce8) |
-| `make mutant-proofs-bad` | the same proofs on the bad mutations in `tests/cases/`, which must leave points unproven |
+| `make mutant-proofs` | the proof that mutant 94 is equivalent to the design (`scripts/mutant_proofs.tcl`; with its bad case 26 s with `-j2` at b6e9c5a) |
+| `make mutant-proofs-bad` | the same proof on the bad mutation in `tests/cases/`, which must leave points unproven |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-route`, `flow-finish` | one flow stage each, from the saved database of the stage before |
 | `make signoff` | the whole flow to GDS, then `signoff` on the result and the own checks beside the ECO revision (its flow, sign-off and check), each side with half of `THREADS`; the base side's output is in `build/signoff/base.log` |
 | `make record` | as `make signoff`, with `--record` for both revisions |
@@ -168,9 +169,16 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
   causes has been fixed where it arises yet (R12: 12,346).
 - The routed repair's hold estimate parted from the next extraction by 106 ps in R9's first round
   (setup within 19 ps in every round); later rounds closed it.
-- The two surviving mutants (24 and 94) are proved equivalent to the design from a common first
-  cycle with reset asserted or all registers at zero, which the proofs take as given, and with the
-  kit's SRAM and clock-gate cells as black boxes (`tb/equivalent_mutants.rst`).
+- The surviving mutant (94) is proved equivalent to the design from a common first cycle with
+  reset asserted or all registers at zero, which the proof takes as given, and with the kit's SRAM
+  and clock-gate cells as black boxes (`tb/equivalent_mutants.rst`).
+- Throughput in strips over part of an earlier strip's tiles: a lane's record of a tile's last fill
+  counts the appends to the lane's other tile as its own, so the sixth append after a fill counts as
+  one that may fill and takes an output-queue credit. Four strips of 4x1-tile triangles, each two
+  tiles right of the one before, took up to 3.098 cycles per triangle over a strip in a simulation
+  outside the testbench (a copy of the bench with a strip generator of its own, not committed); boxes
+  of up to 2x2 tiles and strips on fresh tiles ran at 3.000. The interface states the figure for strips
+  whose tiles no earlier strip of the list has written; the RTL was not changed for it.
 - The lock's `cells` value misstates the specification (above).
 - The ECO database's port-register check: `vtx_list[1]`'s two registers stand 310.8 um from their
   pin on the north edge against the check's 300 um (R8's and R9's ECO). The ECO may not move a
