@@ -684,3 +684,6 @@ set ::env(CTS_ARGS) [list -clk_nets [join [concat $lb_ct::tap_nets $lb_ct_gate_n
     -distance_between_buffers [lb_ct::env_value LB_LEAF_BUFFER_DISTANCE 250] \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -apply_ndr none -dont_use_dummy_load]
 utl::info FLW 953 "[llength $lb_ct::created] clock buffers placed above the taps and at them, [llength $lb_ct::tap_nets] tap nets and [llength $lb_ct_gate_nets] gate nets left to the tree builder"
+
+# scan_en gets its tree here too, from the procedures above
+source [file join $::env(LB_FLOW_DIR) scan_enable_tree.tcl]

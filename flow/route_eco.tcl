@@ -21,6 +21,10 @@ set ::eco_block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(LB_SDC_FILE)
 
+# Sign-off read 300.8 fF at one output that this stage's own extraction held under the 300 fF limit
+# (R14), so the repair and its final check aim 2% under it.
+set_max_capacitance 0.294 [current_design]
+
 # Nets that a round changes are estimated from their placement and every other net keeps its
 # extracted parasitics. Without an estimate the resizer gives a changed net no wire (EST-0027).
 estimate_parasitics -placement
