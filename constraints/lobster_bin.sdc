@@ -122,10 +122,15 @@ set_output_delay {*}$core -min 0.0 [concat $vtx_out $mem_out $rnd_out $core_scan
 set_input_delay {*}$fabric -min 0.0 [concat $ahb_in $hresetn_in $fabric_scan_in]
 set_output_delay {*}$fabric -min 0.0 [concat $ahb_out $irq_out $fabric_scan_out]
 
+# scan_en in the shift mode: it also reaches the flip-flops and clock gates of the hclk chain, so it has
+# the test budget against hclk as well as against clk
 if {$mode eq "shift"} {
-    # scan_en: while shifting it also reaches the hclk chain's flip-flops and clock gates, so there it is bound by the 40 ns
-    # shift period with its test budget, in place of the core period that bounds the crossings
-    set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    set_input_delay {*}$fabric -max $budget(shift) -add_delay [get_ports scan_en]
+    set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
+    # scan_en: its clk budget does not apply at hclk endpoints, which its hclk budget times in place of the crossing bound
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    # scan_en: its hclk budget does not apply at clk endpoints, which its clk budget times
+    set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # rst_n: asserted asynchronously and released through the core's two-flop synchroniser, so bound its wire delay to one core period
