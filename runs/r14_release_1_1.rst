@@ -95,3 +95,71 @@ Global route
 Global routing took 378 s with no overflow (Metal2 33.1%, Metal3 38.0%, Metal4 10.4%, Metal5
 7.9%) and 9,906,292 um of wire. The flow's metrics at global route read -0.702 ns setup (TNS
 -16.8 ns) and -0.053 ns hold, with 410 slew and 3 capacitance violations for the routed repair.
+
+Detailed route and routed repair
+--------------------------------
+
+Detailed routing and its antenna rounds took 2,656 s (``5_2_route``), with 0 violations at the end
+of each round. The routed repair (``5_3_fillcell``, 2,922 s, 8 threads in the router) started
+from -0.255 ns of setup and -0.054 ns of hold on the flow's extraction. Round 1 put 22 buffers
+beside SRAM inputs, 1 at the loads of a net over its capacitance limit, raised 16 buffers and put
+33 beside weak drivers, inserted 187 hold buffers and moved 312 to their loads, and routed 1,939
+nets again. Round 2 routed 255 nets again, and round 3 found nothing to repair::
+
+    routed timing, extracted, final:
+    worst slack max 0.060
+    worst slack min 0.042
+    tns max 0.00
+
+The final check lists six clock nets over a fanout of 8 (9 to 11 loads). Each of them drives 8 or
+fewer buffers and one to four antenna diodes (``sg13g2_antennanp``), which the limit leaves aside,
+so the routed repair's own count (diodes aside) was clean and it ended without error.
+
+Final database
+--------------
+
+``6_final.odb`` (``scripts/cell_kinds.tcl``, ``scripts/clock_nets.tcl``, and
+``scripts/clock_report.tcl`` with ``6_final.spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R13
+     - R14
+   * - routed cells without fillers
+     - 85,011
+     - 85,890
+   * - clock-tree cells
+     - 4,935
+     - 5,073
+   * - hold buffers
+     - 367 (202 within 25 um of their load)
+     - 495 (8,083 um2; 335 within 25 um, median 9.4 um)
+   * - repair buffers
+     - 12,369
+     - 12,619 (port 371, SRAM 1,340, setup split 270, long net 3,966, fanout 5,851, other 821)
+   * - antenna diodes
+     - 887
+     - 1,117
+   * - cell and macro area
+     - 3,201,764 um2 (48.1%)
+     - 3,209,275 um2 (48%, the flow's report)
+   * - wire
+     - 8,106,796 um
+     - 8,209,009 um, of which clock nets 635,764 um (Metal2 197,430, Metal3 214,126, Metal4
+       111,405, Metal5 112,804)
+   * - ``clk`` registers at slow
+     - 1.712 to 2.044 ns (27 nets unannotated); 1.902 to 2.169 ns rerouted (T11)
+     - 1.982 to 2.317 ns (0.335)
+   * - ``clk`` registers at fast
+     - 0.918 to 1.068 ns (T11)
+     - 0.967 to 1.175 ns (0.208)
+   * - ``clk`` SRAM pins at slow
+     - 1.615 to 1.839 ns (T11)
+     - 1.828 to 1.971 ns
+   * - ``hclk`` registers at slow
+     - 1.006 to 1.050 ns (T11)
+     - 0.979 to 0.996 ns
+
+The flow ended at about 03:35, 2 h 18 min after the start (R13: 4 h 38 min).
