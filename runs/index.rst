@@ -489,3 +489,30 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - R13's cells; ``clk`` registers 1.902 to 2.169 ns at slow, 0.266 ns of spread
      - not read
      - R13: release 1.1 from a clean checkout (T11)
+   * - R14
+     - b6e9c5a
+     - clean checkout of b6e9c5a: ``make record FLOW_THREADS=12 THREADS=8`` (flow 01:17 to 03:35),
+       base sign-off to its end, ECO revision's flow and sign-off beside it
+     - -0.757 at detailed placement, +0.014 after the clock-tree stage, -0.702 at global route,
+       -0.255 extracted before the routed repair, +0.060 after it; sign-off +0.025 in ``func``,
+       -19.311 in ``shift`` (``scan_en``)
+     - -1.77 at detailed placement, -16.8 at global route, 0 after the routed repair
+     - +0.042 after the routed repair; +0.042 fast at sign-off
+     - 0
+     - 0 after detailed routing and each antenna round; sign-off clean (DRC, LVS, routing);
+       fails slack (shift), electrical (one pin at 300.8 fF) and sdc (a 40 ns ``set_max_delay``)
+     - 85,890 routed without fillers (5,073 clock-tree cells, 495 hold, 12,619 repair buffers)
+     - 48.3%
+     - R14: release 1.1 with the repaired RTL, from a clean checkout
+   * - T12
+     - b6e9c5a
+     - ``flow/scan_enable_tree.tcl`` on R14's ``3_place.odb``, scratch session at 4 threads, shift
+       mode with placement parasitics
+     - ``scan_en`` worst endpoint -15.21 before, +18.94 after
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 2,452 chain buffers removed, 2,340 tree buffers in 4 levels, 4 repeaters
+     - not read
+     - R14: release 1.1 with the repaired RTL, from a clean checkout (fixes)

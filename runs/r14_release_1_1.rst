@@ -163,3 +163,91 @@ Final database
      - 0.979 to 0.996 ns
 
 The flow ended at about 03:35, 2 h 18 min after the start (R13: 4 h 38 min).
+
+Base sign-off
+-------------
+
+``signoff run signoff/lobster_bin.toml -j 4 --out build/signoff/full --record`` from 03:35 to
+05:03 (DRC 5,280 s)::
+
+    FAIL  electrical   17 of 19 items passed, 582 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _117655_/Y 300.8 fF (at most 300)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst _117655_/Y 300.8 fF (at most 300)
+    FAIL  slack        40 of 42 items passed, 585 s
+            fail setup/shift/slow_1p08V_125C: -19.311 ns (at least 0), scan_en to u_lane1.u_block2.dout[0]$_DFF_P_/SCE; 6461 of 49920 endpoints miss, by 3.171e+04 ns in all
+            fail setup/shift/typ_1p20V_25C: -3.4814 ns (at least 0), scan_en to u_lane1.u_block2.dout[0]$_DFF_P_/SCE; 112 of 49920 endpoints miss, by 216.8 ns in all
+    FAIL  sdc          22 of 23 items passed, 1549 s
+            fail limits/shift: set_max_delay: 40 (at most 7.25)
+    SIGNOFF FAIL lobster_bin (not signed off): 26 passed; failed: slack, electrical, sdc; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, LVS, DRC, routing, antenna, parasitics, clocks and power among them. The
+excerpt is ``runs/r14_signoff_excerpt.txt`` (``scripts/signoff_excerpt.py``).
+
+Causes:
+
+- ``scan_en`` in the shift mode, timed for the first time. The placer's ``repair_design`` fixed the
+  fanout of its 16,089 loads as a chain: each ``sg13g2_buf_1`` drives seven loads and the next
+  buffer, about 90 deep to the farthest scan flip-flops, 23 ns and more from the port. The flow sets
+  no setup on ``scan_en``, so nothing in it saw the chain. 2,453 buffers served the net.
+- The constraints bound ``scan_en`` towards the ``hclk`` chain by a ``set_max_delay`` of 40 ns, the
+  shift period, and the locked limits allow no ``set_max_delay`` over 7.25 ns.
+- ``_117655_/Y`` reads 300.8 fF in sign-off's extraction and under 300 fF in the routed repair's.
+
+Fixes, after R14 and not in it: ``flow/scan_enable_tree.tcl`` takes the chain out before the clock
+tree and groups the loads by place into a tree of ``sg13g2_buf_8``, at most eight loads to a
+buffer (on R14's ``3_place.odb`` in a scratch session: 2,340 buffers in four levels, 4 repeaters
+on the port's wire, worst ``scan_en`` endpoint in the shift mode at slow from -15.21 ns to
++18.94 ns with placement parasitics). The constraints give ``scan_en`` the 16 ns test budget
+against ``hclk`` as well and cut each clock's budget at the other clock's endpoints (checked in
+sta on R14's placement). The routed repair aims at 294 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Release 1.0 (R9, R11)
+     - R14
+   * - setup, func, slow
+     - +0.0677 ns
+     - +0.0253 ns (``mem_ready`` to ``u_mem_port.mem_data[5]``)
+   * - hold, fast / slow
+     - +0.052 / +0.256 ns
+     - +0.0415 / +0.2297 ns
+   * - setup, shift, slow / typical
+     - not timed from ``scan_en``
+     - -19.311 / -3.481 ns
+   * - clock-pin slew, typical
+     - 141.77 ps
+     - 118.85 ps
+   * - port skew
+     - 0.309 ns
+     - 0.211 ns
+   * - ``clk`` mean arrival, slow
+     - not recorded
+     - 2.211 ns
+   * - power, typical, workload
+     - 140.4 mW, clock 76.8 mW
+     - 99.2 mW, clock 36.0 mW (36.3%)
+   * - static IR drop
+     - 0.552% VDD, 0.408% VSS
+     - 0.363% VDD, 0.348% VSS
+   * - utilization
+     - 51.2%
+     - 48.3%
+   * - wire
+     - 8.31 m
+     - 8.21 m, 674,079 vias
+
+The recovery and removal of ``hresetn``, now with its 7.6 ns budget, read +0.756 ns of removal at
+slow and +0.229 ns at fast; recovery's worst path at slow starts at ``unit_released[6]`` (+2.446 ns).
+
+Own checks and views
+--------------------
+
+``scripts/port_registers.tcl`` on the ECO revision's ``6_final.odb`` (run by hand as soon as the
+ECO flow wrote it) passes all four rules: ``vtx`` 218.4 um from its pin on the north edge, 160.6 um
+from the north core edge, ``mem`` 164.1 um, ``rnd`` 115.4 um. This is the first ECO database on
+which the check passes (R9's ECO: 310.8 um).
+
+``make views-base views-ports-base FLOW_THREADS=2`` in the clone passed: every port within 2 ps
+between the views' ``func`` SDC and the project's constraints at slow and fast.
