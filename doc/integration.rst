@@ -88,42 +88,38 @@ The timing models carry the insertion delay of that tree, from the pin to the
 earliest and the latest register or SRAM clock pin with the 5% derates. Release
 1.1 changes it, since its tree is designed from the floorplan (LOBSTER-BIN
 floorplan, Clock tree): the top level must balance its own clocks to these
-figures, not to release 1.0's. Release 1.1 is not signed off yet. In R13's
-models of the base revision, built by ``make views-base`` from R13's final
-database, it is as follows for a rising edge; R13's extraction left 27 upper
-nets of the tree without their wire, so its ``clk`` and ``hclk`` figures are
-low (the registers read 1.902 to 2.169 ns at slow, without derates, once those
-nets were routed again at the default width and extracted, run T11):
+figures, not to release 1.0's. Release 1.1 is not signed off yet. In R14's
+models of the base revision, built by ``make views-base`` from R14's final
+database, it is as follows for a rising edge:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk``, release 1.1 (R13)
-     - ``hclk``, release 1.1 (R13)
+     - ``clk``, release 1.1 (R14)
+     - ``hclk``, release 1.1 (R14)
      - ``clk``, release 1.0 (R9)
      - ``hclk``, release 1.0 (R9)
    * - ``slow``
-     - 1.48 to 2.06 ns
-     - 0.78 to 0.82 ns
+     - 1.85 to 2.37 ns
+     - 0.95 to 0.97 ns
      - 3.51 to 4.95 ns
      - 1.30 to 1.45 ns
    * - ``typ``
-     - 0.97 to 1.32 ns
-     - 0.49 to 0.52 ns
+     - 1.22 to 1.56 ns
+     - 0.61 to 0.62 ns
      - 2.23 to 3.15 ns
      - 0.83 to 0.92 ns
    * - ``fast``
-     - 0.67 to 0.94 ns
-     - 0.33 to 0.35 ns
+     - 0.86 to 1.10 ns
+     - 0.42 to 0.43 ns
      - 1.54 to 2.17 ns
      - 0.57 to 0.64 ns
 
 The earliest ``clk`` figure is an SRAM clock pin's: the SRAMs are clocked up to
 about 0.2 ns before the registers around them, which their read path uses. The
-registers alone read 1.712 to 2.044 ns at slow without derates in
-``scripts/clock_report.tcl`` on R13's final database and its extraction, and
-1.902 to 2.169 ns in T11.
+registers alone read 1.982 to 2.317 ns at slow without derates in
+``scripts/clock_report.tcl`` on R14's final database and its extraction.
 
 ``rst_n`` may be asserted at any time. It is released through a two-flop
 synchronizer on ``clk``, so it has no input delay, a bound of 7.25 ns on its
@@ -323,23 +319,31 @@ arcs in the models, since ``scan_en`` and ``scan_mode`` are held low in the
 What changed since release 1.0
 ------------------------------
 
-- The clock tree: the levels above 270 taps placed and sized by the project's
-  own script on Metal4 and Metal5, the tree builder
-  for the leaf clusters only, taps balanced by delay buffers. The insertion
-  delays above drop by about 2.9 ns for ``clk`` at slow, and the port budgets'
-  reference pins (the register clock pin nearest the mean arrival) move with
-  the tree.
+- The RTL (frozen at b6e9c5a): the last beat of an off-screen completing
+  vertex waits for an output-queue entry to spare in every lane, and the
+  staged bundle after ``hresetn`` is the defaults.
+- The constraints: ``hresetn`` has the AHB-Lite budget of 7.6 ns, and
+  ``scan_en`` is timed in the ``shift`` mode against both clocks with the
+  16 ns test budget. The ``shift`` view's SDC carries both.
+- The clock tree: the levels above 273 taps placed and sized by the project's
+  own script on Metal4 and Metal5, the tree builder for the leaf clusters
+  only, every clock net over a fanout of 8 split by place, taps balanced by
+  delay buffers. The insertion delays above drop by about 2.6 ns for ``clk``
+  at slow, and the port budgets' reference pins (the register clock pin
+  nearest the mean arrival) move with the tree.
 - The vertex input registers stand within 60 um of their west pin and no lower
   than 160 um under the core's top edge, so that the ECO revision's north pins
   reach them too.
-- Not changed: the RTL (58ddc1f), the outline, the edge and span of each
-  interface's pins, the power grid and its pins, the constraint files, the
-  budgets and the views' file set. The pins' exact positions of R13 were not
-  compared with release 1.0's.
+- Not changed: the outline, the edge and span of each interface's pins, the
+  power grid and its pins, the other budgets and the views' file set. The
+  pins' exact positions of R14 were not compared with release 1.0's.
 
 State of the views
 ------------------
 
 The views of release 1.0 (R9's databases, rebuilt in R11) describe a design
-signed off by both revisions' sign-off. The views of release 1.1 are R13's;
-the README says which of R13's sign-off runs had passed when they were written.
+signed off by both revisions' sign-off. The views of release 1.1 are R14's
+base revision's, whose sign-off failed (the README gives the failures); its
+``shift`` SDC was written from constraints that R14 ran with, which bound
+``scan_en`` towards ``hclk`` by a 40 ns ``set_max_delay`` in place of the
+input delay on ``hclk`` of the present constraints.

@@ -2,33 +2,37 @@
 
 LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU on IHP SG13G2. It takes triangle strips on a 64-bit vertex stream, stores the vertices in the parameter buffer, and appends a pointer to every triangle to the list of each 32x32-pixel tile that it may cover, through four append lanes with 16 SRAM macros. Lists leave on a 128-bit burst write port, tile heads go to the renderer at the end of each list, and the registers sit behind AHB-Lite. The block is one flat level, `lobster_bin`, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed design of run R13 (release 1.1): macros in two columns, cells in the spine, clock cells in red](doc/images/routed_r13.png)
+![Routed design of run R14 (release 1.1 candidate): macros in two columns, cells in the spine, clock cells in red](doc/images/routed_r14.png)
 
 Release 1.0's routed design (R9) is `doc/images/routed_r9.png`.
 
-The congestion map at global route is `doc/images/congestion_r13.png` for R13 and `doc/images/congestion_r7.png` for release 1.0 (drawn by the flow, scaled by `scripts/layout_picture.py`); R9 shares R7's stages up to detailed routing, so its global route is R7's.
+The congestion map at global route is `doc/images/congestion_r14.png` for R14, `doc/images/congestion_r13.png` for R13 and `doc/images/congestion_r7.png` for release 1.0 (drawn by the flow, scaled by `scripts/layout_picture.py`); R9 shares R7's stages up to detailed routing, so its global route is R7's.
 
-**Status: release 1.0 is signed off at commit 027e272, run R11.** One `make record` from a clean checkout of 027e272 with an empty build folder, at its default `THREADS=8` (`runs/r11_make_record.rst`), rebuilt both revisions to GDS and gave **SIGNOFF PASS lobster_bin: 29 passed** and **SIGNOFF PASS lobster_bin_eco: 30 passed**, with both records leaving `runs/signoff.csv` unchanged. Every own check of the base passed (floorplan and scan targets, port registers, clock report, scan flush, four-state reset), and so did the ECO's change check. The target still exits with an error, because the ECO database's port-register check misses (below). The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R11's databases are R9's and R10's byte for byte (the same MD5 of `5_2_route.odb`, `6_final.odb` and `6_final.v` for the base, and of the ECO's `6_final.odb` and `6_final.v`), so every figure below, measured on R9, is R11's. R10, a clean checkout of 71d5dd3, gave the same verdicts, with the ECO's sign-off run again by its own command after the out-of-memory killer stopped it (`runs/r10_clean_checkout.rst`). The RTL is complete, meets the throughput and latency goals, passes its testbench, coverage and mutant thresholds, and is **frozen at commit 58ddc1f**. One own check of the ECO database misses (port registers, below), and the own aims listed under Open items remain. Records are in `runs/`, and `signoff/pending` is empty.
+**Status: release 1.0 is signed off at commit 027e272, run R11.** One `make record` from a clean checkout of 027e272 with an empty build folder, at its default `THREADS=8` (`runs/r11_make_record.rst`), rebuilt both revisions to GDS and gave **SIGNOFF PASS lobster_bin: 29 passed** and **SIGNOFF PASS lobster_bin_eco: 30 passed**, with both records leaving `runs/signoff.csv` unchanged. Every own check of the base passed, and so did the ECO's change check; the ECO database's port-register check missed (310.8 um against 300 um). The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R11's databases are R9's byte for byte, so the figures of release 1.0 below, measured on R9, are R11's. Release 1.0's RTL is frozen at commit 58ddc1f, and 1.0 remains buildable from 027e272. Release 1.0 did not time `scan_en` in the shift mode, gave `hresetn` the 2.9 ns default budget, and has the two design bugs below.
 
-**Release 1.1 is in progress and not yet signed off.** The flow on `main` builds the clock tree designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 270 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters below each tap and clock gate, and the taps are balanced by delay buffers. The plan was reviewed and its findings stand as C1 to C8 in `doc/design_review.rst`. Release 1.0 remains buildable from 027e272, and the table below is release 1.0's (R9's databases). R13 (`runs/r13_release_1_1.rst`) is `make record FLOW_THREADS=12 THREADS=8` from a clean checkout of ae31955: its flow ran from 11:10 to 15:48 and routed without overflow, DRC or antenna violation, with the routed repair's final extraction at +0.073 ns of setup and +0.080 ns of hold at slow. Its final database has 85,011 routed cells without fillers (89,753 in R9), 4,935 clock-tree cells (6,570), 367 hold buffers (3,172), 12,369 repair buffers (12,366), 887 antenna diodes (959), 8.11 m of wire (8.31 m) and 621,875 um of routed clock wire. At its clock-tree stage `clk` reached its registers at 2.001 to 2.212 ns at slow (0.211 ns of spread; 1.0's tree on the same flow 3.412 to 4.367 ns). Placed timing was -1.191 ns at detailed placement (TNS -45.4 ns) against the aim of -0.36 ns. **R13's base sign-off fails** (`runs/r13_release_1_1.rst`): setup and hold pass at every corner and mode, but 27 upper clock nets routed under the double-width rule `clock_trunk` are not annotated (the kit's extraction, in the flow and in sign-off, breaks their resistor network at branch points), 59 clock nets drive 16 loads against the fanout limit of 8 (the tree builder's roots under 57 clock gates and 2 taps), one `scan_en` tree net carries 426.9 fF against 300 fF after the routed repair's last antenna diodes, and sign-off's LVS, routing and DRC checks find the same 27 nets open at branch points, with 61 minimum-area violations on them (SIGNOFF FAIL lobster_bin: 24 passed; routing, drc, lvs, parasitics and electrical failed). The own floorplan check also fails utilization: 48.1% against its 50 to 56% band, with 4,742 fewer cells than R9. The ECO revision's flow stopped in its detailed route on connectivity breaks in the same 27 nets, so their wide wires are open at branch points as the router reads the final database, and the ECO had no sign-off. R13 therefore cannot release 1.1. Routed again at the default width in a scratch session (T11), the same 51 upper nets extracted whole, and R13's tree then reached its registers at 1.902 to 2.169 ns at slow (0.266 ns of spread). The flow after R13 drops the rule and splits every clock net over a fanout of 8 after the tree builder; it has not had a full run.
+**Release 1.1 is not signed off.** Its RTL is **frozen at commit b6e9c5a**, which mends two bugs of 1.0's RTL: an off-screen completing vertex could wait far more than 12 cycles for its first append behind a full output queue (the parser now waits for an output-queue entry to spare in every lane), and after `hresetn` alone a core reset applied the registers written since instead of the defaults. Its constraints time `scan_en` in the `shift` mode with the 16 ns test budget and `hresetn` with the AHB-Lite budget of 7.6 ns. Its clock tree is designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 273 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters, every clock net over a fanout of 8 is split by place, and the taps are balanced by delay buffers. No ECO or metal-change patch was written for these repairs: the base was laid out again. R14 (`runs/r14_release_1_1.rst`) is `make record FLOW_THREADS=12 THREADS=8` from a clean checkout of b6e9c5a (01:17 to 03:35 for the flow): it routed without overflow or DRC, and its base sign-off passed every check (LVS, DRC, routing, antenna, parasitics, clocks, power, IR drop, setup and hold in `func` at every corner) except three: **SIGNOFF FAIL lobster_bin: 26 passed; failed: slack, electrical, sdc**. `scan_en` misses its shift budget by 19.311 ns at slow (the placer's repair had fixed its 16,089 loads as a chain of `sg13g2_buf_1`), one output reads 300.8 fF against 300 fF, and the constraints' 40 ns `set_max_delay` for `scan_en` towards `hclk` breaks the locked limit of 7.25 ns. The fixes are on `main` (a `scan_en` tree grouped by place, the routed repair aiming 2% under the capacitance limit, and an input delay on `hclk` for `scan_en` in place of the `set_max_delay`); the first was judged on R14's placement in a scratch session (worst `scan_en` endpoint from -15.21 ns to +18.94 ns). R15, `make record FLOW_THREADS=8 THREADS=12` from a clean checkout of 43f5d9c, which carries them, started at 04:09 and had not ended when this was written.
 
-Release 1.0 against R13, the candidate for release 1.1 (not released: its sign-off fails, above). R13's own figures come from `scripts/clock_report.tcl`, `scripts/cell_kinds.tcl` and `scripts/clock_nets.tcl` on its databases and from the parts of its base sign-off that ran (`runs/r13_release_1_1.rst`):
+Release 1.0 against R14, the candidate for release 1.1 (not released: its sign-off fails, above). R14's own figures come from `scripts/clock_report.tcl` with its SPEF, `scripts/cell_kinds.tcl` and `scripts/clock_nets.tcl` on its final database, and the rest from its base sign-off (`runs/r14_release_1_1.rst`, excerpt `runs/r14_signoff_excerpt.txt`):
 
-| Figure | Release 1.0 (R9, R11) | R13 |
+| Figure | Release 1.0 (R9, R11) | R14 |
 |---|---|---|
-| `clk` registers at slow, insertion and spread (own clock report) | 3.528 to 4.894 ns, 1.365 ns | 1.902 to 2.169 ns, 0.266 ns with every clock net extracted (T11); 1.712 to 2.044 ns in R13's own extraction, which left 27 upper nets without their wire |
-| `clk` insertion in the slow model, with derates | 3.51 to 4.95 ns | 1.48 to 2.06 ns (low, same 27 nets) |
-| Clock-tree cells | 6,570 | 4,935 |
-| Hold buffers | 3,172 | 367 |
-| Repair buffers | 12,366 | 12,369 (106,990 um2) |
-| Routed cells without fillers | 89,753 | 85,011 |
-| Cell and macro area, utilization | 3,406,310 um2, 51.2% | 3,201,764 um2, 48.1% |
-| Setup and hold slack | +0.0677 ns setup and +0.256 ns hold at slow, +0.052 ns hold at fast (sign-off) | +0.073 ns setup and +0.210 ns hold at slow, +0.080 ns hold at fast (sign-off, with 27 clock nets unannotated) |
-| Clock-pin slew at typical | 141.77 ps (limit 150 ps) | 93.3 ps |
-| Power, typical, workload | 140.4 mW, clock 76.8 mW (55%) | 98.1 mW, clock group 34.9 mW (35.6%) |
-| Static IR drop | 0.552% `VDD`, 0.408% `VSS` | 0.33% `VDD`, 0.32% `VSS` |
-| Wire length | 8.31 m | 8.11 m, of which clock nets 621,875 um |
-| Sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL lobster_bin (24 passed; routing, DRC, LVS, parasitics, electrical failed); ECO flow stopped |
+| `clk` registers at slow, insertion and spread (own clock report) | 3.528 to 4.894 ns, 1.365 ns | 1.982 to 2.317 ns, 0.335 ns |
+| `clk` registers at fast (own clock report) | not recorded | 0.967 to 1.175 ns, 0.208 ns |
+| Clock-tree cells | 6,570 | 5,073 |
+| Hold buffers | 3,172 | 495 (335 within 25 um of their load) |
+| Repair buffers | 12,366 | 12,619 |
+| Routed cells without fillers | 89,753 | 85,890 |
+| Cell and macro area, utilization | 3,406,310 um2, 51.2% | 3,209,275 um2, 48.3% |
+| Setup and hold slack in `func` (sign-off) | +0.0677 ns setup and +0.256 ns hold at slow, +0.052 ns hold at fast | +0.0253 ns setup and +0.230 ns hold at slow, +0.0415 ns hold at fast |
+| Setup in `shift` from `scan_en` (sign-off) | not timed | -19.311 ns at slow, -3.481 ns at typical, +5.575 ns at fast |
+| Clock-pin slew at typical | 141.77 ps (limit 150 ps) | 118.85 ps |
+| Port skew | 0.309 ns | 0.211 ns |
+| Power, typical, workload | 140.4 mW, clock 76.8 mW (55%) | 99.2 mW, clock group 36.0 mW (36.3%) |
+| Static IR drop | 0.552% `VDD`, 0.408% `VSS` | 0.363% `VDD`, 0.348% `VSS` |
+| Wire length | 8.31 m | 8.21 m, of which clock nets 635,764 um |
+| Sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL lobster_bin (26 passed; slack, electrical, sdc failed) |
+
+The targets below carry release 1.0's figures (R9 to R11), and R14's where the row says so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -42,15 +46,15 @@ Release 1.0 against R13, the candidate for release 1.1 (not released: its sign-o
 | Capacitance | at most 300 fF | met, worst 288.7 fF | R9 to R11 sign-off |
 | Antenna | kit rules | 0 nets | R9 to R11 sign-off |
 | Recovery and removal of the resets | slack >= 0 | recovery +2.392 ns slow; removal +0.636 ns slow, +0.191 ns fast | R9 to R11 sign-off |
-| Throughput within strips | at most 3.0 cycles per triangle | 3.000 | bench `test=workload` |
-| Completing vertex to block buffer | at most 12 cycles | 6 (off-screen vertex 1) | bench, all runs |
+| Throughput within strips | at most 3.0 cycles per triangle | 3.000 (from the sixth triangle, in strips on tiles that no earlier strip of the list has written; up to 3.098 over partly overlapping strips, below) | bench `test=workload`, R14's sign-off |
+| Completing vertex to block buffer | at most 12 cycles | 6 (off-screen vertex 1; behind a full lane 0 output queue 6; screen-covering triangles with `TILES` of 2 and `mem_ready` at 70%, 1) | bench, all runs, R14's sign-off; `make bench-tiles2` at fb0c0a9 |
 | Cells | about 32,000 | 133,589 cells in sign-off's count of the synthesized netlist; 89,753 routed cells without fillers (40,800 logic, 6,040 inverters, 15,957 flip-flops, 3,457 ties, 12,366 repair and 3,172 hold buffers, 6,570 clock-tree cells, 959 antenna diodes) | R9 sign-off, `scripts/cell_kinds.tcl` on R9 |
 | SRAM macros | 16 | 16 | R9 |
 | Utilization (cells and macros over the core) | 53% | 51.2% routed (3,406,310 um2 over 6,650,796 um2) | R9, own floorplan check |
 | Outline | 1.6:1, die 6,840,000 to 6,910,000 um2 | 3,316.8 x 2,073 um, 6,875,726 um2, core inset about 20 um | R9 sign-off (goals) |
 | Static IR drop | 3% per rail | 0.552% VDD, 0.408% VSS at 140.4 mW (typical, workload) | R9 to R11 sign-off |
 | Coverage | 90% of lines and branches | 99.8% lines (1,222 of 1,224), 99.6% branches (513 of 515) | R9 to R11 sign-off |
-| Mutants | 85% of all, 70% in control | all 29 of 30 (96.7%, 1 set aside by rule); control 19 of 20 (95%); survivors 24 (`u_parser.margin_last[8]` stuck at 0) and 94 (`u_setup.stage_two` stuck at 1), both proved equivalent to the design (`tb/equivalent_mutants.rst`) | R9 to R11 sign-off; `make mutant-proofs` at 154fce8 |
+| Mutants | 85% of all, 70% in control | all 100% (5 set aside by rule and redrawn); control 95%; survivor 94 (`u_setup.stage_two` stuck at 1), proved equivalent to the design (`tb/equivalent_mutants.rst`) | R14 sign-off; `make mutant-proofs` at b6e9c5a |
 | DRC, LVS | clean | clean (DRC in 5,380 s; density rules not checked) | R9 to R11 sign-off |
 
 The design is flat, so the flat timing across levels that the requirements ask of a hierarchy has nothing to judge.
@@ -125,39 +129,33 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
 
 ## Open items
 
-`signoff/pending` is empty after R9, whose base and ECO sign-offs both pass; the items below are the project's own aims and what a probe showed.
+`signoff/pending` lists R14's three sign-off failures of the base with their figures; the items below are those, the project's own aims and what a probe showed.
 
-- `make record` takes about 6 hours on this machine (R11: flow 13,105 s, then about 3 hours for the two sides). With `THREADS=16` the two sign-offs together do not fit in its 47 GB (R10).
-- Release 1.0's register clock spread is 1.365 ns at slow against the aim of about 0.4 ns (R9).
-  Release 1.1's designed tree reads 0.211 ns at R13's clock-tree stage, but its insertion delay of
-  2.00 to 2.21 ns at slow misses the aim of about 2.0 ns, set by the 1,890 um from the `clk` pin
-  to the top level and by the three builder levels under the 88-register clock gates. The review's
-  findings C1 (pin position), C3 (no balancing after routing), C5 (stage sizing without wire
-  resistance) and C7 (root buffers larger than their loads) are open (`doc/design_review.rst`).
-- Utilization: R13 reads 48.1% (cells and macros over the core) against the specification's 53% and
+- Release 1.1's sign-off (R14): `scan_en` in the shift mode at -19.311 ns (slow), one output at
+  300.8 fF, and a 40 ns `set_max_delay` over the locked 7.25 ns. The fixes are on `main` and in R15,
+  which had not ended when this was written. The ECO revision on R14's base and its sign-off ran
+  beside the base's sign-off; they are in `runs/r14_release_1_1.rst` as far as they had run.
+- `make record` takes about 5 hours with the flow at 12 threads (R14: flow 2 h 18 min, base
+  sign-off 1 h 28 min at 4 threads, the ECO revision's flow and sign-off beside it). With
+  `THREADS=16` the two sign-offs together do not fit in the machine's 47 GB (R10).
+- Clock tree: release 1.1's register spread is 0.335 ns at slow (R14, aim about 0.4 ns; 1.0: 1.365
+  ns), but its insertion delay of 1.98 to 2.32 ns at slow misses the aim of about 2.0 ns, set by the
+  1,884 um from the `clk` pin to the top level and by the three builder levels under the
+  88-register clock gates. The review's findings C1 (pin position), C3 (no balancing after
+  routing), C5 (stage sizing without wire resistance) and C7 (root buffers larger than their
+  loads) are open (`doc/design_review.rst`). The clock-pin slew at typical rose from R13's 93.3 ps to
+  118.85 ps in R14 and was not traced; it is within the 150 ps limit.
+- Utilization: R14 reads 48.3% (cells and macros over the core) against the specification's 53% and
   the own floorplan check's 50 to 56% band, since the designed tree and its few hold buffers took
-  4,742 cells off R9's 89,753 and the outline is fixed by the specification. The check fails on
-  R13; no change was made to it or to the design to raise the figure.
-- Release 1.1 is not signed off: R13's base sign-off fails on the 27 clock nets under the rule
-  `clock_trunk` (open at branch points: LVS, routing, DRC minimum area, parasitics), on fanout
-  (59 clock nets with 16 loads) and on one net's capacitance and slew (above). The fixes to the
-  first two are in the flow and were judged on R13's databases only (T10 at the clock-tree stage,
-  T11 routing the 51 nets again); the third needs the routed repair to time and fix
-  the nets that its last antenna diodes change, and the flow to fail when its final check reports a
-  slew, capacitance or fanout violation; that change to the routed repair is in the flow and has
-  not run. A full `make record` of the changed flow takes about seven to eight hours on this
-  machine: R13's flow took 4 h 38 min at 12 threads and the base's sign-off 2 h 5 min at 4
-  threads, and the ECO side, which R13 did not reach, took 79 minutes of flow and 98 minutes of
-  sign-off in R11.
+  about 3,900 cells off R9's 89,753 and the outline is fixed by the specification. No change was
+  made to the check or to the design to raise the figure.
 - 105 SRAM nets have a global route in the die margin beside a whole SRAM (R7's global route, which
   R9 shares); their SRAM inputs meet the slew limit after the routed repair's buffers beside the
   pins (R9 worst 0.530 ns against 0.595 ns).
 - The tail's read data into the block SRAMs' bit mask (R6's worst path) is no longer among the worst
   paths (an own session on R10's database with the release run's slow parasitics: `rd_data` registers to `A_BM` +1.240 ns in lane 1, +0.462 ns at worst in lane 3; the worst `A_BM` pin of all, +0.147 ns in lane 2, starts at `u_lane2.append_older`); no register was added at the SRAM pins, and no review of such a change was made.
-- Placed timing: -1.191 ns at detailed placement against -0.36 ns in R13 (release 1.0: -0.88 ns, R7's
-  stages, and 1.0's flow rebuilt on this machine; R12 -1.83 ns with every vertex register raised by
-  120 um). R13's worst placed path runs from `u_vtx_in.head_entry` in the top rows of the northwest
-  strip to `u_list_ctrl.front_done` in the south of the spine through 26 cells.
+- Placed timing: -0.757 ns at detailed placement (TNS -1.77 ns) against -0.36 ns in R14 (release 1.0:
+  -0.88 ns, R7's stages; R13 -1.191 ns).
 - Logic of `u_setup` stands on both sides of lane 0's block0 SRAM, and nets between the two parts
   route round the SRAM's east end (R8's worst path, 98.6 fF against 39.3 fF estimated). The routed
   repair now gives such stages drive; the placement itself was not changed. A placement region for
@@ -180,13 +178,11 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
   of up to 2x2 tiles and strips on fresh tiles ran at 3.000. The interface states the figure for strips
   whose tiles no earlier strip of the list has written; the RTL was not changed for it.
 - The lock's `cells` value misstates the specification (above).
-- The ECO database's port-register check: `vtx_list[1]`'s two registers stand 310.8 um from their
-  pin on the north edge against the check's 300 um (R8's and R9's ECO). The ECO may not move a
-  register, so the flow after R12 places every vertex register within 60 um of its west pin but no
-  lower than 160 um under the core's top edge (y 1,890 to 1,992 um on R12's pins), at most about
-  276 um from its north pin by arithmetic. No ECO has been run on such a base yet.
-- CI took 1,698 s at the landing of 027e272 (1,474 s on ce61b95), about 28 minutes against the
-  aim of about 20; global placement with its timing-driven mode is most of it (921 s of
+- The ECO database's port-register check passed for the first time on R14's ECO (`vtx` 218.4 um from
+  its pin on the north edge; R9's ECO 310.8 um against 300 um), run by hand on the ECO's final
+  database; the record's own run of it comes after the ECO's sign-off.
+- CI took 2,341 s at the landing of 3fcd314 (1,698 s at 027e272), about 39 minutes against the
+  aim of about 20, and the two-tile bench run adds about 80 s beside the other targets; global placement with its timing-driven mode is most of it (921 s of
   `global_placement` in R10's flow, 907 to 1,264 s in own timings of `make ci` beside other runs). A CI placement without the
   routability-driven mode was tried and took 1,234 s of placement at 2 threads; without the
   timing-driven mode too it took 151 s but gave 44.8% utilization at global placement, under the
