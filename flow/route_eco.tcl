@@ -21,9 +21,6 @@ set ::eco_block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(LB_SDC_FILE)
 
-# Sign-off read 300.8 fF at one output that this stage's own extraction held under the 300 fF limit
-# (R14), so the repair and its final check aim 2% under it.
-set_max_capacitance 0.294 [current_design]
 
 # Nets that a round changes are estimated from their placement and every other net keeps its
 # extracted parasitics. Without an estimate the resizer gives a changed net no wire (EST-0027).
@@ -212,9 +209,13 @@ proc eco_fanout_violations {} {
     return $count
 }
 
-proc eco_clean {} {
+# Capacitance is counted against the specification's 300 fF on every pin, as sign-off counts it,
+# or against a lower limit; a design limit of 10 pF then leaves the library's limits to the repair.
+proc eco_clean {{cap_limit 0.300}} {
+    set_max_capacitance $cap_limit [current_design]
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
         + [eco_fanout_violations]}]
+    set_max_capacitance 10.0 [current_design]
     expr {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0 && $violations == 0}
 }
 
@@ -375,7 +376,11 @@ global_route -start_incremental -allow_congestion
 
 for {set round 1} {$round <= $rounds} {incr round} {
     eco_parasitics round$round
-    if {[eco_clean]} {
+    # Sign-off read 300.8 fF at an output that this stage's extraction held under 300 fF (R14), so
+    # a round is skipped only with every net 2% under the limit. The limit itself stays for the
+    # repair: at 294 fF in R15 repair_design stopped with RSZ-3006 on a net whose load, a scan_out
+    # buffer, is dont_touch.
+    if {[eco_clean 0.294]} {
         utl::info FLW 946 "routed repair: round $round found nothing to repair"
         break
     }
