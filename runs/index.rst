@@ -516,3 +516,16 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 2,452 chain buffers removed, 2,340 tree buffers in 4 levels, 4 repeaters
      - not read
      - R14: release 1.1 with the repaired RTL, from a clean checkout (fixes)
+   * - R15
+     - b6e9c5a
+     - clean checkout of 43f5d9c: ``make record FLOW_THREADS=8 THREADS=12``, stopped in the routed
+       repair (RSZ-3006); resumed at 06:19 on e7faeb6 from its ``5_2_route.odb``
+     - -0.757 at detailed placement, -0.701 at global route, -0.470 extracted before the routed
+       repair
+     - -1.77 at detailed placement
+     - -0.146 at global route, -0.095 extracted before the routed repair
+     - 0
+     - 0 after detailed routing and each antenna round
+     - R14's placement with the ``scan_en`` tree (2,340 buffers in 4 levels)
+     - not read
+     - R15: the scan_en tree and the sign-off fixes of R14
