@@ -21,6 +21,14 @@ set ::eco_block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(LB_SDC_FILE)
 
+# Each chain ends on a scan_out buffer that is not to be touched. With scan_mode free, repair_design
+# stopped with RSZ-3006 when it would buffer in front of one (R15, scan_out_gated_3), so the nets
+# between the chains' gates and those buffers stay as built; the gates may still be resized.
+set scan_out_nets [get_nets -quiet scan_out_gated_*]
+if {[llength $scan_out_nets]} {
+    set_dont_touch $scan_out_nets
+}
+
 
 # Nets that a round changes are estimated from their placement and every other net keeps its
 # extracted parasitics. Without an estimate the resizer gives a changed net no wire (EST-0027).
