@@ -41,6 +41,14 @@ R15 resumed
 
 At 06:19 the clone was moved on to e7faeb6, which changes ``flow/route_eco.tcl`` alone against
 43f5d9c, and ``make record FLOW_THREADS=8 THREADS=12`` ran again in it, so the flow started
-again at the routed repair from R15's ``5_2_route.odb``. The clone's ``signoff/pending`` was
-emptied beforehand, so that the sign-off verdict is the run's own and no row stands over a check
-that the fixes may have cleared.
+again at the routed repair from R15's ``5_2_route.odb``. It stopped at the same place with the
+same RSZ-3006, so the lowered limit had not been the cause: the second ``repair_design`` of the
+pass, with ``scan_mode`` free, would buffer ``scan_out_gated_3`` whatever the limit, and in R14 it
+had not. Why R15's net differs from R14's was not traced.
+
+Commit 1ed350f leaves the nets between the chains' output gates and their ``dont_touch`` buffers
+as built (``set_dont_touch`` on ``scan_out_gated_*``; the gates may still be resized). At 06:23
+the clone was moved on to 1ed350f and the target ran again from the routed repair; its first
+round passed the point of both stops (146 hold buffers, 235 moved to their loads). The clone's
+``signoff/pending`` was emptied before each resumption, so that the sign-off verdict is the
+run's own and no row stands over a check that the fixes may have cleared.
