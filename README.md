@@ -68,7 +68,7 @@ The locked `cells` value is 64,000, twice the specification's 32,000, and the si
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file, top `lobster_bin` |
-| `tb/` | self-checking testbench (twelve runs), and the setup probe and reasoning of the mutant proofs |
+| `tb/` | self-checking testbench (twelve runs in the sign-off bench, and the two-tile run of `scripts/two_tile_bench.tcl`), and the setup probe and reasoning of the mutant proofs |
 | `model/` | Python reference model, Murphi models of the list protocol and the lane pipeline |
 | `tests/cases/` | generated vertex streams with the model's expected lists, and their generator; bad inputs for the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes, and the ECO revision's SDC |
@@ -81,7 +81,7 @@ The locked `cells` value is 64,000, twice the specification's 32,000, and the si
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off; only `SIGNOFF PASS` counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog 13, KLayout's Python module (`$PYTHON_EXE`) and, for `make model` only, Debian's `rumur`.
+The project needs the installed `signoff` command (the project's sign-off; only `SIGNOFF PASS` counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog 13, Tcl with tcllib (the two-tile bench reads `design.json`), KLayout's Python module (`$PYTHON_EXE`) and, for `make model` only, Debian's `rumur`.
 
 ## Use
 
