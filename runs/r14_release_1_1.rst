@@ -244,10 +244,26 @@ slow and +0.229 ns at fast; recovery's worst path at slow starts at ``unit_relea
 Own checks and views
 --------------------
 
+The base's own checks in the target: scan flush PASS (eight chains, 4,454 shift cycles at 40 ns),
+four-state reset PASS, port registers PASS, clock report as above, and the floorplan check 6 of 7
+(utilization 48.3% against its 50 to 56% band).
+
+The ECO revision's flow ran from R14's final database beside the base's sign-off, and its sign-off
+ended at about 06:35 with the base's three failures, the frozen check passing::
+
+    SIGNOFF FAIL lobster_bin_eco (not signed off): 27 passed; failed: slack, electrical, sdc; not applicable: rebuilt, levels, faults, record
+
+``scripts/check_eco.tcl`` passes (no clock-tree cell, clock net or flip-flop changed; 6 clock nets
+reworked in part by the router, -2.07 to +5.28 um; the 70 vertex pins moved and no other; 44 of
+64,734 other cells changed, 0.07%), and the check made bad fails as it must. ``make record`` ended
+with exit status 2.
+
 ``scripts/port_registers.tcl`` on the ECO revision's ``6_final.odb`` (run by hand as soon as the
-ECO flow wrote it) passes all four rules: ``vtx`` 218.4 um from its pin on the north edge, 160.6 um
+ECO flow wrote it, and again in the target) passes all four rules: ``vtx`` 218.4 um from its pin on the north edge, 160.6 um
 from the north core edge, ``mem`` 164.1 um, ``rnd`` 115.4 um. This is the first ECO database on
 which the check passes (R9's ECO: 310.8 um).
 
-``make views-base views-ports-base FLOW_THREADS=2`` in the clone passed: every port within 2 ps
-between the views' ``func`` SDC and the project's constraints at slow and fast.
+``make views-base views-ports-base`` and ``make views-eco views-ports-eco`` (``FLOW_THREADS=2``,
+in the clone, beside the sign-offs) passed: every port within 2 ps between the views' ``func`` SDC
+and the project's constraints at slow and fast, for both revisions. The views carry R14's
+constraints, with the 40 ns ``set_max_delay`` in the ``shift`` SDC.

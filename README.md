@@ -132,9 +132,11 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
 `signoff/pending` lists R14's three sign-off failures of the base with their figures; the items below are those, the project's own aims and what a probe showed.
 
 - Release 1.1's sign-off (R14): `scan_en` in the shift mode at -19.311 ns (slow), one output at
-  300.8 fF, and a 40 ns `set_max_delay` over the locked 7.25 ns. The fixes are on `main`; R15,
-  which carries them, had not ended when this was written. The ECO revision on R14's base and its sign-off ran
-  beside the base's sign-off; they are in `runs/r14_release_1_1.rst` as far as they had run.
+  300.8 fF, and a 40 ns `set_max_delay` over the locked 7.25 ns, in both revisions (SIGNOFF FAIL
+  lobster_bin_eco: 27 passed, the frozen check among them). The fixes are on `main`; R15, which
+  carries them, had not ended when this was written. R14's own checks passed except the floorplan
+  check's utilization (scan flush, four-state reset, port registers of both revisions, the ECO's
+  change check).
 - `make record` takes about 5 hours with the flow at 12 threads (R14: flow 2 h 18 min, base
   sign-off 1 h 28 min at 4 threads, the ECO revision's flow and sign-off beside it). With
   `THREADS=16` the two sign-offs together do not fit in the machine's 47 GB (R10).
