@@ -249,7 +249,7 @@ four-state reset PASS, port registers PASS, clock report as above, and the floor
 (utilization 48.3% against its 50 to 56% band).
 
 The ECO revision's flow ran from R14's final database beside the base's sign-off, and its sign-off
-ended at about 06:35 with the base's three failures, the frozen check passing::
+ended before 06:39 with the base's three failures, the frozen check passing::
 
     SIGNOFF FAIL lobster_bin_eco (not signed off): 27 passed; failed: slack, electrical, sdc; not applicable: rebuilt, levels, faults, record
 

@@ -181,8 +181,8 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
   whose tiles no earlier strip of the list has written; the RTL was not changed for it.
 - The lock's `cells` value misstates the specification (above).
 - The ECO database's port-register check passed for the first time on R14's ECO (`vtx` 218.4 um from
-  its pin on the north edge; R9's ECO 310.8 um against 300 um), run by hand on the ECO's final
-  database; the record's own run of it comes after the ECO's sign-off.
+  its pin on the north edge; R9's ECO 310.8 um against 300 um), by hand and in the record's own
+  checks.
 - CI took 2,341 s at the landing of 3fcd314 (1,698 s at 027e272), about 39 minutes against the
   aim of about 20, and the two-tile bench run adds about 80 s beside the other targets; global placement with its timing-driven mode is most of it (921 s of
   `global_placement` in R10's flow, 907 to 1,264 s in own timings of `make ci` beside other runs). A CI placement without the
