@@ -123,14 +123,11 @@ set_input_delay {*}$fabric -min 0.0 [concat $ahb_in $hresetn_in $fabric_scan_in]
 set_output_delay {*}$fabric -min 0.0 [concat $ahb_out $irq_out $fabric_scan_out]
 
 # scan_en in the shift mode: it also reaches the flip-flops and clock gates of the hclk chain, so it has
-# the test budget against hclk as well as against clk
+# the test budget against hclk as well as against clk; each of its four launch and capture pairs is timed
+# against the 40 ns shift period, the crossing pairs as synchronous paths, as below
 if {$mode eq "shift"} {
     set_input_delay {*}$fabric -max $budget(shift) -add_delay [get_ports scan_en]
     set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
-    # scan_en: its clk budget does not apply at hclk endpoints, which its hclk budget times in place of the crossing bound
-    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-    # scan_en: its hclk budget does not apply at clk endpoints, which its clk budget times
-    set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # rst_n: asserted asynchronously and released through the core's two-flop synchroniser, so bound its wire delay to one core period
@@ -138,11 +135,17 @@ set_max_delay 7.25 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n: the synchroniser absorbs the release, so there is no hold relation to any clock
 set_false_path -hold -from [get_ports rst_n]
 
-# clk to hclk: the clocks are asynchronous and every crossing enters a synchroniser or a bundle qualified by one, so bound the wire delay to one core period
-set_max_delay 7.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# hclk to clk: bounded like the other direction
-set_max_delay 7.25 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# clk and hclk: the synchronisers resolve any phase, so there is no hold relation between the domains
+# In the func mode the clocks are asynchronous. In the shift mode the tester drives both from its one 40 ns
+# shift clock on the same edge (LOBSTER-BIN integration notes, Clocks and resets), so paths between them are
+# timed for setup as synchronous paths of that period, which is what times scan_en into the other domain.
+if {$mode eq "func"} {
+    # clk to hclk: the clocks are asynchronous and every crossing enters a synchroniser or a bundle qualified by one, so bound the wire delay to one core period
+    set_max_delay 7.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+    # hclk to clk: bounded like the other direction
+    set_max_delay 7.25 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+}
+# clk and hclk: the synchronisers resolve any phase, so there is no hold relation between the domains; in the shift
+# mode scan_en is high while the clocks pulse and no chain crosses between the domains, so no captured path crosses
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # hclk and clk: no hold relation, as above
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

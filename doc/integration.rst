@@ -77,9 +77,15 @@ Clocks and resets
      - 0.45 ns
      - 0.05 ns
 
-``clk`` and ``hclk`` are asynchronous to each other. Every crossing between
-them enters a synchronizer or a bundle qualified by one, so the constraints
-bound the wire delay of each direction to 7.25 ns and set no hold relation.
+In the ``func`` mode ``clk`` and ``hclk`` are asynchronous to each other.
+Every crossing between them enters a synchronizer or a bundle qualified by
+one, so the constraints bound the wire delay of each direction to 7.25 ns and
+set no hold relation. In the ``shift`` mode the tester must drive both clocks
+from one 40 ns shift clock on the same edge: the constraints time the paths
+between them for setup as synchronous paths of that period, which is how
+``scan_en``, with its 16 ns budget against each clock, is timed into both
+domains. No scan chain crosses between the domains, so no hold relation is
+set between them in either mode.
 The crossings need ``hclk`` between 0.2 and 2 times the frequency of ``clk``.
 With ``hclk`` faster the core may not come up after ``rst_n``, and with
 ``hclk`` slower a protocol-error event can be lost.
@@ -324,7 +330,8 @@ What changed since release 1.0
   staged bundle after ``hresetn`` is the defaults.
 - The constraints: ``hresetn`` has the AHB-Lite budget of 7.6 ns, and
   ``scan_en`` is timed in the ``shift`` mode against both clocks with the
-  16 ns test budget. The ``shift`` view's SDC carries both.
+  16 ns test budget, the two clocks being taken as one shift clock in that
+  mode (above). The ``shift`` view's SDC carries both.
 - The clock tree: the levels above 273 taps placed and sized by the project's
   own script on Metal4 and Metal5, the tree builder for the leaf clusters
   only, every clock net over a fanout of 8 split by place, taps balanced by
@@ -346,4 +353,5 @@ signed off by both revisions' sign-off. The views of release 1.1 are R14's
 base revision's, whose sign-off failed (the README gives the failures); its
 ``shift`` SDC was written from constraints that R14 ran with, which bound
 ``scan_en`` towards ``hclk`` by a 40 ns ``set_max_delay`` in place of the
-input delay on ``hclk`` of the present constraints.
+present constraints' input delay on ``hclk`` and synchronous timing of the
+two clocks in the ``shift`` mode.
