@@ -520,7 +520,7 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - b6e9c5a
      - clean checkout of 43f5d9c: ``make record FLOW_THREADS=8 THREADS=12``, stopped in the routed
        repair (RSZ-3006); resumed from its ``5_2_route.odb`` on e7faeb6 (stopped the same way) and
-       at 06:23 on 1ed350f
+       at 06:23 on 1ed350f; ended in that round's routing by the session's stop at about 06:40
      - -0.757 at detailed placement, -0.701 at global route, -0.470 extracted before the routed
        repair
      - -1.77 at detailed placement

@@ -52,3 +52,14 @@ the clone was moved on to 1ed350f and the target ran again from the routed repai
 round passed the point of both stops (146 hold buffers, 235 moved to their loads). The clone's
 ``signoff/pending`` was emptied before each resumption, so that the sign-off verdict is the
 run's own and no row stands over a check that the fixes may have cleared.
+
+R15's end
+---------
+
+The session that ran R15 stopped at about 06:40, which ended the run during the first round's
+detailed routing of the repaired nets (``5_3_fillcell.tmp.log``: round 1 had placed 591 new or
+resized cells and was routing 1,701 nets again; estimated worst slack +0.057 ns setup and
++0.026 ns hold after re-annotation). Its routed repair counted three capacitance violations left
+at the end of each pass of ``repair_design`` with ``scan_mode`` free, which were not identified.
+R15 was not resumed: the next full run, R16, starts from a clean checkout of 4a2514b, whose
+constraints also change (clk and hclk taken as one shift clock in the ``shift`` mode).

@@ -10,7 +10,7 @@ The congestion map at global route is `doc/images/congestion_r14.png` for R14, `
 
 **Status: release 1.0 is signed off at commit 027e272, run R11.** One `make record` from a clean checkout of 027e272 with an empty build folder, at its default `THREADS=8` (`runs/r11_make_record.rst`), rebuilt both revisions to GDS and gave **SIGNOFF PASS lobster_bin: 29 passed** and **SIGNOFF PASS lobster_bin_eco: 30 passed**, with both records leaving `runs/signoff.csv` unchanged. Every own check of the base passed, and so did the ECO's change check; the ECO database's port-register check missed (310.8 um against 300 um). The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R11's databases are R9's byte for byte, so the figures of release 1.0 below, measured on R9, are R11's. Release 1.0's RTL is frozen at commit 58ddc1f, and 1.0 remains buildable from 027e272. Release 1.0 did not time `scan_en` in the shift mode, gave `hresetn` the 2.9 ns default budget, and has the two design bugs below.
 
-**Release 1.1 is not signed off.** Its RTL is **frozen at commit b6e9c5a**, which mends two bugs of 1.0's RTL: an off-screen completing vertex could wait far more than 12 cycles for its first append behind a full output queue (the parser now waits for an output-queue entry to spare in every lane), and after `hresetn` alone a core reset applied the registers written since instead of the defaults. Its constraints time `scan_en` in the `shift` mode with the 16 ns test budget and `hresetn` with the AHB-Lite budget of 7.6 ns. Its clock tree is designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 273 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters, every clock net over a fanout of 8 is split by place, and the taps are balanced by delay buffers. No ECO or metal-change patch was written for these repairs: the base was laid out again. R14 (`runs/r14_release_1_1.rst`) is `make record FLOW_THREADS=12 THREADS=8` from a clean checkout of b6e9c5a (01:17 to 03:35 for the flow): it routed without overflow or DRC, and its base sign-off passed every check (LVS, DRC, routing, antenna, parasitics, clocks, power, IR drop, setup and hold in `func` at every corner) except three: **SIGNOFF FAIL lobster_bin: 26 passed; failed: slack, electrical, sdc**. `scan_en` misses its shift budget by 19.311 ns at slow (the placer's repair had fixed its 16,089 loads as a chain of `sg13g2_buf_1`), one output reads 300.8 fF against 300 fF, and the constraints' 40 ns `set_max_delay` for `scan_en` towards `hclk` breaks the locked limit of 7.25 ns. The fixes are on `main` (a `scan_en` tree grouped by place, the routed repair aiming 2% under the capacitance limit, and an input delay on `hclk` for `scan_en` in place of the `set_max_delay`); the first was judged on R14's placement in a scratch session (worst `scan_en` endpoint from -15.21 ns to +18.94 ns). R15, `make record FLOW_THREADS=8 THREADS=12` from a clean checkout of 43f5d9c, which carries them, started at 04:09; its routed repair stopped on RSZ-3006, because the capacitance limit lowered to 294 fF for the whole stage reached a net whose load is a `dont_touch` scan-out buffer. It stopped the same way with that limit kept to the decision whether a round has anything to repair (e7faeb6), since the repair with `scan_mode` free would buffer that net at any limit; with the nets into the `scan_out` buffers left as built (1ed350f) R15 was resumed from its routed database at 06:23 and had not ended when this was written (`runs/r15_scan_enable_tree.rst`).
+**Release 1.1 is not signed off.** Its RTL is **frozen at commit b6e9c5a**, which mends two bugs of 1.0's RTL: an off-screen completing vertex could wait far more than 12 cycles for its first append behind a full output queue (the parser now waits for an output-queue entry to spare in every lane), and after `hresetn` alone a core reset applied the registers written since instead of the defaults. Its constraints time `scan_en` in the `shift` mode with the 16 ns test budget and `hresetn` with the AHB-Lite budget of 7.6 ns. Its clock tree is designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 273 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters, every clock net over a fanout of 8 is split by place, and the taps are balanced by delay buffers. No ECO or metal-change patch was written for these repairs: the base was laid out again. R14 (`runs/r14_release_1_1.rst`) is `make record FLOW_THREADS=12 THREADS=8` from a clean checkout of b6e9c5a (01:17 to 03:35 for the flow): it routed without overflow or DRC, and its base sign-off passed every check (LVS, DRC, routing, antenna, parasitics, clocks, power, IR drop, setup and hold in `func` at every corner) except three: **SIGNOFF FAIL lobster_bin: 26 passed; failed: slack, electrical, sdc**. `scan_en` misses its shift budget by 19.311 ns at slow (the placer's repair had fixed its 16,089 loads as a chain of `sg13g2_buf_1`), one output reads 300.8 fF against 300 fF, and the constraints' 40 ns `set_max_delay` for `scan_en` towards `hclk` breaks the locked limit of 7.25 ns. The fixes are on `main` (a `scan_en` tree grouped by place, the routed repair aiming 2% under the capacitance limit, and an input delay on `hclk` for `scan_en` in place of the `set_max_delay`); the first was judged on R14's placement in a scratch session (worst `scan_en` endpoint from -15.21 ns to +18.94 ns). R15, `make record FLOW_THREADS=8 THREADS=12` from a clean checkout of 43f5d9c, which carries them, started at 04:09; its routed repair stopped on RSZ-3006, because the capacitance limit lowered to 294 fF for the whole stage reached a net whose load is a `dont_touch` scan-out buffer. It stopped the same way with that limit kept to the decision whether a round has anything to repair (e7faeb6), since the repair with `scan_mode` free would buffer that net at any limit; with the nets into the `scan_out` buffers left as built (1ed350f) R15 was resumed from its routed database at 06:23, and the stop of that session ended it during its routed repair (`runs/r15_scan_enable_tree.rst`). The false paths that 5830425 set on `scan_en` between the clocks left the `shift` mode's crossings without a bound, which the early check of CI failed; since 4a2514b the two clocks are taken as one 40 ns shift clock in the `shift` mode, as the integration notes now require of the tester, and the crossing bounds of 7.25 ns apply in `func` only. R16 is `make record FLOW_THREADS=14 THREADS=12` from a clean checkout of 4a2514b, started at 07:16 on 26 December.
 
 Release 1.0 against R14, the candidate for release 1.1 (not released: its sign-off fails, above). R14's own figures come from `scripts/clock_report.tcl` with its SPEF, `scripts/cell_kinds.tcl` and `scripts/clock_nets.tcl` on its final database, and the rest from its base sign-off (`runs/r14_release_1_1.rst`, excerpt `runs/r14_signoff_excerpt.txt`):
 
