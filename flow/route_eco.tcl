@@ -227,21 +227,44 @@ proc eco_clean {{cap_limit 0.300}} {
     expr {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0 && $violations == 0}
 }
 
+# Output pins over a capacitance limit, from the timer's report with the design's limit set to it
+# for the report alone, and on nets that the repair may change.
+proc eco_cap_pins {cap_limit} {
+    set_max_capacitance $cap_limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -digits 4
+    set text [sta::redirect_string_end]
+    set_max_capacitance 10.0 [current_design]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] == 1} {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+                continue
+            }
+        }
+        lappend pins $name
+    }
+    return $pins
+}
+
+
 # A buffer at the loads of each net over its capacitance limit. repair_design leaves such a net where
 # it can neither resize the driver within its footprint nor find a buffer place on its estimate: in
 # R8 and in the trial of these passes on R8's database, u_lane1.block2_address[1]$_DFFE_PP_/Q drove
 # 0.32 pF to two loads about 550 um away, and each pass reported the violation and inserted nothing.
 # Standing at the loads' centre, the buffer takes the short wires, and the driver the long one.
+# The buffers go in at 294 fF, the margin under 300 fF with which a round is judged (below), so that
+# a pin the extraction reads between the two is repaired; the library's limits, which repair_design
+# works to, leave it. In R16 such a pin kept rounds 2 to 4 going with nothing repaired.
 proc eco_cap_buffers {round pass} {
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -violators -digits 4
-    set text [sta::redirect_string_end]
     set dbu [$::eco_block getDbUnitsPerMicron]
     set inserted 0
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
-            continue
-        }
+    foreach name [eco_cap_pins 0.294] {
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
         if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
             utl::warn FLW 953 "routed repair: capacitance violation on $name left to the repair"
@@ -373,6 +396,19 @@ proc eco_move_hold_buffers {round} {
     utl::info FLW 947 "routed repair, round $round: $moved hold buffers moved to their loads"
 }
 
+# repair_design, except that RSZ-0074 (no global route reaching every pin of a net, met once in R16
+# at the repair after a hold buffer had been moved to its loads) skips that call with a warning: the
+# pass's re-annotation extracts every changed net, and the next pass or round repairs what it shows.
+# Any other error stops the stage.
+proc eco_repair_design {design_args} {
+    if {[catch {repair_design {*}$design_args} message options]} {
+        if {![string match "*RSZ-0074*" $message] && ![string match "*RSZ-0074*" [dict get $options -errorinfo]]} {
+            return -options $options $message
+        }
+        utl::warn FLW 963 "routed repair: repair_design skipped: $message"
+    }
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 # Up to LB_ECO_ROUNDS rounds, and up to two more while the extraction still shows a violation: in
 # R13 the last round's antenna diodes took a scan_en tree net to 426.9 fF after the round's last
@@ -388,7 +424,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # a round is skipped only with every net 2% under the limit. The limit itself stays for the
     # repair: at 294 fF in R15 repair_design stopped with RSZ-3006 on a net whose load, a scan_out
     # buffer, is dont_touch.
-    if {[eco_clean 0.294]} {
+    # The nets into the scan_out buffers, which the repair may not change, are judged at 300 fF alone.
+    if {[eco_clean] && ![llength [eco_cap_pins 0.294]]} {
         utl::info FLW 946 "routed repair: round $round found nothing to repair"
         break
     }
@@ -421,16 +458,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
     for {set pass 1} {$pass <= $passes} {incr pass} {
         eco_cap_buffers $round $pass
         eco_drive_buffers $round $pass
-        repair_design {*}$design_args
+        eco_repair_design $design_args
         # The flow holds scan_mode low, where some of the test logic is constant and its fanout goes
         # unchecked; sign-off's shift mode found a NAND2 with 13 loads (fanout limit 8) in R3 and R4.
         unset_case_analysis [get_ports scan_mode]
-        repair_design {*}$design_args
+        eco_repair_design $design_args
         set_case_analysis 0 [get_ports scan_mode]
         repair_timing {*}$timing_args -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer" -skip_buffer_removal
         repair_timing {*}$timing_args -hold -hold_margin 0.08 -setup_margin 0.0
         eco_move_hold_buffers $round
-        repair_design {*}$design_args
+        eco_repair_design $design_args
         eco_report "round $round, pass $pass, repaired, changed nets estimated"
         eco_reannotate
         eco_report "round $round, pass $pass, re-annotated"
