@@ -253,18 +253,26 @@ proc eco_cap_pins {cap_limit} {
 }
 
 
+# The number of cell output pins over 294 fF on nets that the repair may change.
+proc eco_margin_pins {} {
+    set count 0
+    foreach name [eco_cap_pins 0.294] {
+        if {[llength [get_pins -quiet [string map {[ \\[ ] \\]} $name]]] == 1} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # A buffer at the loads of each net over its capacitance limit. repair_design leaves such a net where
 # it can neither resize the driver within its footprint nor find a buffer place on its estimate: in
 # R8 and in the trial of these passes on R8's database, u_lane1.block2_address[1]$_DFFE_PP_/Q drove
 # 0.32 pF to two loads about 550 um away, and each pass reported the violation and inserted nothing.
 # Standing at the loads' centre, the buffer takes the short wires, and the driver the long one.
-# The buffers go in at 294 fF, the margin under 300 fF with which a round is judged (below), so that
-# a pin the extraction reads between the two is repaired; the library's limits, which repair_design
-# works to, leave it. In R16 such a pin kept rounds 2 to 4 going with nothing repaired.
 proc eco_cap_buffers {round pass} {
     set dbu [$::eco_block getDbUnitsPerMicron]
     set inserted 0
-    foreach name [eco_cap_pins 0.294] {
+    foreach name [eco_cap_pins 10.0] {
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
         if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
             utl::warn FLW 953 "routed repair: capacitance violation on $name left to the repair"
@@ -396,12 +404,24 @@ proc eco_move_hold_buffers {round} {
     utl::info FLW 947 "routed repair, round $round: $moved hold buffers moved to their loads"
 }
 
-# repair_design, except that RSZ-0074 (no global route reaching every pin of a net, met once in R16
-# at the repair after a hold buffer had been moved to its loads) skips that call with a warning: the
-# pass's re-annotation extracts every changed net, and the next pass or round repairs what it shows.
-# Any other error stops the stage.
+# repair_design with the design's capacitance limit at 294 fF, the margin under 300 fF with which a
+# round is judged (below), so that a pin that the extraction reads between the two is repaired: the
+# library's limits alone leave it, and in R16 such a pin kept rounds 2 to 4 going with nothing
+# repaired. Under that limit the pass's 10% capacitance margin is not applied again, since it would
+# take every net over 265 fF. The nets into the scan_out buffers are dont_touch, so the limit does not reach them (it
+# stopped R15's repair with RSZ-3006 before they were). RSZ-0074 (no global route reaching every pin
+# of a net, met once in R16 at the repair after a hold buffer had been moved to its loads) skips the
+# call with a warning: the pass's re-annotation extracts every changed net, and the next pass or
+# round repairs what it shows. Any other error stops the stage.
 proc eco_repair_design {design_args} {
-    if {[catch {repair_design {*}$design_args} message options]} {
+    set_max_capacitance 0.294 [current_design]
+    set margin [lsearch -exact $design_args -cap_margin]
+    if {$margin >= 0} {
+        set design_args [lreplace $design_args $margin [expr {$margin + 1}] -cap_margin 0]
+    }
+    set failed [catch {repair_design {*}$design_args} message options]
+    set_max_capacitance 10.0 [current_design]
+    if {$failed} {
         if {![string match "*RSZ-0074*" $message] && ![string match "*RSZ-0074*" [dict get $options -errorinfo]]} {
             return -options $options $message
         }
@@ -424,8 +444,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # a round is skipped only with every net 2% under the limit. The limit itself stays for the
     # repair: at 294 fF in R15 repair_design stopped with RSZ-3006 on a net whose load, a scan_out
     # buffer, is dont_touch.
-    # The nets into the scan_out buffers, which the repair may not change, are judged at 300 fF alone.
-    if {[eco_clean] && ![llength [eco_cap_pins 0.294]]} {
+    # The nets into the scan_out buffers, which the repair may not change, and the ports' nets are
+    # judged at 300 fF alone.
+    if {[eco_clean] && ![eco_margin_pins]} {
         utl::info FLW 946 "routed repair: round $round found nothing to repair"
         break
     }
