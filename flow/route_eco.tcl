@@ -404,10 +404,9 @@ proc eco_move_hold_buffers {round} {
     utl::info FLW 947 "routed repair, round $round: $moved hold buffers moved to their loads"
 }
 
-# repair_design with the design's capacitance limit at 294 fF, the margin under 300 fF with which a
-# round is judged (below), so that a pin that the extraction reads between the two is repaired: the
-# library's limits alone leave it, and in R16 such a pin kept rounds 2 to 4 going with nothing
-# repaired. Under that limit the pass's 10% capacitance margin is not applied again, since it would
+# repair_design with the design's capacitance limit at 294 fF, 2% under the 300 fF with which sign-off
+# and a round judge it, since sign-off read 300.8 fF at an output that this stage's extraction held
+# under 300 fF (R14). Under that limit the pass's 10% capacitance margin is not applied again, since it would
 # take every net over 265 fF. The nets into the scan_out buffers are dont_touch, so the limit does not reach them (it
 # stopped R15's repair with RSZ-3006 before they were). RSZ-0074 (no global route reaching every pin
 # of a net, met once in R16 at the repair after a hold buffer had been moved to its loads) skips the
@@ -440,13 +439,13 @@ global_route -start_incremental -allow_congestion
 
 for {set round 1} {$round <= $rounds} {incr round} {
     eco_parasitics round$round
-    # Sign-off read 300.8 fF at an output that this stage's extraction held under 300 fF (R14), so
-    # a round is skipped only with every net 2% under the limit. The limit itself stays for the
-    # repair: at 294 fF in R15 repair_design stopped with RSZ-3006 on a net whose load, a scan_out
-    # buffer, is dont_touch.
-    # The nets into the scan_out buffers, which the repair may not change, and the ports' nets are
-    # judged at 300 fF alone.
-    if {[eco_clean] && ![eco_margin_pins]} {
+    # Sign-off read 300.8 fF at an output that this stage's extraction held under 300 fF (R14), so the
+    # repair works to 294 fF (eco_repair_design). A round is judged at 300 fF: in R16 repair_design
+    # left 45 outputs over 294 fF that it could not repair, and judged at 294 fF they kept rounds
+    # going with nothing repaired. Their number is logged.
+    set margin_pins [eco_margin_pins]
+    utl::info FLW 964 "routed repair, round $round: $margin_pins cell outputs over 294 fF on nets the repair may change"
+    if {[eco_clean]} {
         utl::info FLW 946 "routed repair: round $round found nothing to repair"
         break
     }
