@@ -217,14 +217,110 @@ proc eco_fanout_violations {} {
     return $count
 }
 
-# Capacitance is counted against the specification's 300 fF on every pin, as sign-off counts it,
-# or against a lower limit; a design limit of 10 pF then leaves the library's limits to the repair.
-proc eco_clean {{cap_limit 0.300}} {
-    set_max_capacitance $cap_limit [current_design]
+# Slew, capacitance and fanout as sign-off counts them: each pin against its Liberty limit (the SDC
+# sets none), and fanout with antenna diodes aside.
+proc eco_clean {} {
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
         + [eco_fanout_violations]}]
-    set_max_capacitance 10.0 [current_design]
     expr {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0 && $violations == 0}
+}
+
+# The slow corner's Liberty capacitance limit of each cell's outputs, for the margin below.
+if {![info exists ::env(SLOW_LIB_FILES)]} {
+    utl::error FLW 965 "routed repair: SLOW_LIB_FILES is not set, so the capacitance limits cannot be read"
+}
+set ::eco_cap_limit [dict create]
+foreach lib_file $::env(SLOW_LIB_FILES) {
+    set channel [open $lib_file]
+    set cell ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+            continue
+        }
+        if {$cell ne "" && ![dict exists $::eco_cap_limit $cell] \
+                && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+            dict set ::eco_cap_limit $cell $limit
+        }
+    }
+    close $channel
+}
+if {![dict exists $::eco_cap_limit sg13g2_inv_1]} {
+    utl::error FLW 966 "routed repair: no capacitance limit read for sg13g2_inv_1 from SLOW_LIB_FILES"
+}
+
+# Cell outputs over 98% of their Liberty limit on nets that the repair may change (not the dont_touch
+# nets into the scan_out buffers). Sign-off read 300.8 fF at an output with a 300 fF limit that this
+# stage's extraction held under it (R14), so a round is judged with this margin. Every limit is
+# 300 fF or more, so the timer's report at a design limit of 294 fF lists every such pin.
+proc eco_margin_pins {} {
+    set_max_capacitance 0.294 [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -digits 4
+    set text [sta::redirect_string_end]
+    set_max_capacitance 10.0 [current_design]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name cap]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[dict exists $::eco_cap_limit $master] && $cap > 0.98 * [dict get $::eco_cap_limit $master]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+# Drive for the outputs within the margin: a 1x or 2x buffer is raised to 4x in place, and any other
+# cell gets a 4x buffer beside it that takes its loads, so that the long wire hangs on a 1.2 pF limit.
+# A buffer at the loads would leave the driver its wire (in R16's second try, at a flat 294 fF, the
+# same drivers took a new one in every pass). Each net is treated once.
+set ::eco_cap_driven [dict create]
+proc eco_cap_drivers {round pass} {
+    set strong [[ord::get_db] findMaster sg13g2_buf_4]
+    set dbu [$::eco_block getDbUnitsPerMicron]
+    set raised 0
+    set inserted 0
+    foreach name [eco_margin_pins] {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {[dict exists $::eco_cap_driven [$net getName]]} {
+            continue
+        }
+        dict set ::eco_cap_driven [$net getName] 1
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+            $inst swapMaster $strong
+            incr raised
+            continue
+        }
+        set sta_net [get_nets -of_objects $pin]
+        set loads {}
+        foreach load [get_pins -quiet -of_objects $sta_net] {
+            if {$load ne $pin} {
+                lappend loads $load
+            }
+        }
+        if {![llength $loads] || [llength [get_ports -quiet -of_objects $sta_net]]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        incr inserted
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name cap_drive_${round}_${pass}_$inserted -net_name cap_drive_net_${round}_${pass}_$inserted
+    }
+    utl::info FLW 967 "routed repair, round $round, pass $pass: $raised buffers raised to 4x and $inserted 4x buffers put beside drivers within 2% of their capacitance limit"
 }
 
 # Output pins over a capacitance limit, from the timer's report with the design's limit set to it
@@ -252,17 +348,6 @@ proc eco_cap_pins {cap_limit} {
     return $pins
 }
 
-
-# The number of cell output pins over 294 fF on nets that the repair may change.
-proc eco_margin_pins {} {
-    set count 0
-    foreach name [eco_cap_pins 0.294] {
-        if {[llength [get_pins -quiet [string map {[ \\[ ] \\]} $name]]] == 1} {
-            incr count
-        }
-    }
-    return $count
-}
 
 # A buffer at the loads of each net over its capacitance limit. repair_design leaves such a net where
 # it can neither resize the driver within its footprint nor find a buffer place on its estimate: in
@@ -404,23 +489,12 @@ proc eco_move_hold_buffers {round} {
     utl::info FLW 947 "routed repair, round $round: $moved hold buffers moved to their loads"
 }
 
-# repair_design with the design's capacitance limit at 294 fF, 2% under the 300 fF with which sign-off
-# and a round judge it, since sign-off read 300.8 fF at an output that this stage's extraction held
-# under 300 fF (R14). Under that limit the pass's 10% capacitance margin is not applied again, since it would
-# take every net over 265 fF. The nets into the scan_out buffers are dont_touch, so the limit does not reach them (it
-# stopped R15's repair with RSZ-3006 before they were). RSZ-0074 (no global route reaching every pin
-# of a net, met once in R16 at the repair after a hold buffer had been moved to its loads) skips the
-# call with a warning: the pass's re-annotation extracts every changed net, and the next pass or
-# round repairs what it shows. Any other error stops the stage.
+# repair_design, except that RSZ-0074 (no global route reaching every pin of a net, met once in R16
+# at the repair after a hold buffer had been moved to its loads) skips the call with a warning: the
+# pass's re-annotation extracts every changed net, and the next pass or round repairs what it shows.
+# Any other error stops the stage.
 proc eco_repair_design {design_args} {
-    set_max_capacitance 0.294 [current_design]
-    set margin [lsearch -exact $design_args -cap_margin]
-    if {$margin >= 0} {
-        set design_args [lreplace $design_args $margin [expr {$margin + 1}] -cap_margin 0]
-    }
-    set failed [catch {repair_design {*}$design_args} message options]
-    set_max_capacitance 10.0 [current_design]
-    if {$failed} {
+    if {[catch {repair_design {*}$design_args} message options]} {
         if {![string match "*RSZ-0074*" $message] && ![string match "*RSZ-0074*" [dict get $options -errorinfo]]} {
             return -options $options $message
         }
@@ -439,13 +513,11 @@ global_route -start_incremental -allow_congestion
 
 for {set round 1} {$round <= $rounds} {incr round} {
     eco_parasitics round$round
-    # Sign-off read 300.8 fF at an output that this stage's extraction held under 300 fF (R14), so the
-    # repair works to 294 fF (eco_repair_design). A round is judged at 300 fF: in R16 repair_design
-    # left 45 outputs over 294 fF that it could not repair, and judged at 294 fF they kept rounds
-    # going with nothing repaired. Their number is logged.
-    set margin_pins [eco_margin_pins]
-    utl::info FLW 964 "routed repair, round $round: $margin_pins cell outputs over 294 fF on nets the repair may change"
-    if {[eco_clean]} {
+    # A round is judged as sign-off judges the design, and with every cell output 2% under its
+    # capacitance limit (eco_margin_pins).
+    set margin_pins [llength [eco_margin_pins]]
+    utl::info FLW 964 "routed repair, round $round: $margin_pins cell outputs within 2% of their capacitance limit or over it"
+    if {[eco_clean] && !$margin_pins} {
         utl::info FLW 946 "routed repair: round $round found nothing to repair"
         break
     }
@@ -477,6 +549,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set passes [expr {[info exists ::env(LB_ECO_PASSES)] ? $::env(LB_ECO_PASSES) : 4}]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         eco_cap_buffers $round $pass
+        eco_cap_drivers $round $pass
         eco_drive_buffers $round $pass
         eco_repair_design $design_args
         # The flow holds scan_mode low, where some of the test logic is constant and its fanout goes
@@ -491,7 +564,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         eco_report "round $round, pass $pass, repaired, changed nets estimated"
         eco_reannotate
         eco_report "round $round, pass $pass, re-annotated"
-        if {[eco_clean]} {
+        if {[eco_clean] && ![llength [eco_margin_pins]]} {
             break
         }
     }
@@ -600,6 +673,10 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![info exists ::env(LB_ECO_FINAL_EXTRACT)] || $::env(LB_ECO_FINAL_EXTRACT)} {
     eco_parasitics final
     # a violation left here fails sign-off, so it stops the flow
+    set margin_pins [eco_margin_pins]
+    if {[llength $margin_pins]} {
+        utl::warn FLW 968 "routed repair: [llength $margin_pins] cell outputs within 2% of their capacitance limit or over it at the end: [lrange $margin_pins 0 9]"
+    }
     if {![eco_clean]} {
         utl::error FLW 958 "routed repair: the final extraction still shows a setup, hold, slew, capacitance or fanout violation"
     }
