@@ -472,12 +472,13 @@ Flow settings
        squares, at most 8 to a tie
      - the flow's one tie per load gave 17,305 ties in R6, 16% of the instances; R7 keeps 3,457
    * - Repair on the routed database
-     - ``flow/route_eco.tcl`` before the filler cells, in up to three rounds: extraction of the
+     - ``flow/route_eco.tcl`` before the filler cells, in up to three rounds, and two more while a violation stays: extraction of the
        routed database in a session of its own with the kit's rules and sign-off's via resistances,
        capacitance scaled x1.12 (slow) and x0.88 (fast); channel buffers in the first round; in
        every round a buffer beside each group of SRAM inputs whose extracted slew is over 90% of
        its limit, then up to four repair passes. Each pass puts a buffer at the loads of a net still
-       over its capacitance limit and gives drive to weak stages of failing paths (a 1x or 2x buffer
+       over its capacitance limit, a 4x driver at each cell output within 2% of its Liberty limit
+       (a 1x or 2x buffer raised in place, another cell a 4x buffer beside it), and gives drive to weak stages of failing paths (a 1x or 2x buffer
        raised to 4x, another cell a 4x buffer beside it, where a stage drives 40 fF or more at over
        0.35 ns), repairs slew, capacitance, fanout (also with ``scan_mode`` free), setup at a 0.05 ns
        margin and hold at 0.08 ns, moves hold buffers beside their loads, and then re-annotates:
@@ -485,7 +486,9 @@ Flow settings
        cells) takes its extracted parasitics again, and only new or changed nets keep their
        estimate. The passes stop when the re-annotated timing is clean. Unchanged cells are locked
        while the new ones are legalized; only the nets whose pins changed or moved are routed
-       again; antenna repair; the rounds stop when an extraction finds nothing to repair
+       again; antenna repair; the rounds stop when an extraction finds nothing to repair, judged
+       as sign-off judges it (each pin against its Liberty limit, fanout with antenna diodes aside)
+       with every cell output 2% under its capacitance limit
      - the repair judges unchanged nets on their extracted parasitics; the full new route of R2 to R6
        parted from its own estimate by 0.9 ns (R6). Without the re-annotation and the drive on
        failing paths, a net that routes round an SRAM lost its extraction whenever the resizer

@@ -279,14 +279,41 @@ proc eco_margin_pins {} {
     return $pins
 }
 
+# Drive for a weak output pin: a 1x or 2x buffer is raised to 4x in place (returns raised), and any
+# other cell gets a sg13g2_buf_4 beside it that takes all its loads (returns inserted); a net to a
+# port is left (returns none).
+proc eco_give_drive {pin buffer_name net_name} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        return raised
+    }
+    set sta_net [get_nets -of_objects $pin]
+    set loads {}
+    foreach load [get_pins -quiet -of_objects $sta_net] {
+        if {$load ne $pin} {
+            lappend loads $load
+        }
+    }
+    if {![llength $loads] || [llength [get_ports -quiet -of_objects $sta_net]]} {
+        return none
+    }
+    set box [$iterm getBBox]
+    set dbu [$::eco_block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name $buffer_name -net_name $net_name
+    return inserted
+}
+
 # Drive for the outputs within the margin: a 1x or 2x buffer is raised to 4x in place, and any other
 # cell gets a 4x buffer beside it that takes its loads, so that the long wire hangs on a 1.2 pF limit.
 # A buffer at the loads would leave the driver its wire (in R16's second try, at a flat 294 fF, the
 # same drivers took a new one in every pass). Each net is treated once.
 set ::eco_cap_driven [dict create]
 proc eco_cap_drivers {round pass} {
-    set strong [[ord::get_db] findMaster sg13g2_buf_4]
-    set dbu [$::eco_block getDbUnitsPerMicron]
     set raised 0
     set inserted 0
     foreach name [eco_margin_pins] {
@@ -297,28 +324,11 @@ proc eco_cap_drivers {round pass} {
             continue
         }
         dict set ::eco_cap_driven [$net getName] 1
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
-            $inst swapMaster $strong
-            incr raised
-            continue
+        set next [expr {$inserted + 1}]
+        switch [eco_give_drive $pin cap_drive_${round}_${pass}_$next cap_drive_net_${round}_${pass}_$next] {
+            raised {incr raised}
+            inserted {incr inserted}
         }
-        set sta_net [get_nets -of_objects $pin]
-        set loads {}
-        foreach load [get_pins -quiet -of_objects $sta_net] {
-            if {$load ne $pin} {
-                lappend loads $load
-            }
-        }
-        if {![llength $loads] || [llength [get_ports -quiet -of_objects $sta_net]]} {
-            continue
-        }
-        set box [$iterm getBBox]
-        incr inserted
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-            -buffer_name cap_drive_${round}_${pass}_$inserted -net_name cap_drive_net_${round}_${pass}_$inserted
     }
     utl::info FLW 967 "routed repair, round $round, pass $pass: $raised buffers raised to 4x and $inserted 4x buffers put beside drivers within 2% of their capacitance limit"
 }
@@ -404,7 +414,6 @@ proc eco_cap_buffers {round pass} {
 set ::eco_driven [dict create]
 proc eco_drive_buffers {round pass} {
     set corner [sta::find_scene slow]
-    set strong [[ord::get_db] findMaster sg13g2_buf_4]
     set raised 0
     set inserted 0
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
@@ -427,28 +436,11 @@ proc eco_drive_buffers {round pass} {
                 continue
             }
             dict set ::eco_driven $name 1
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
-                $inst swapMaster $strong
-                incr raised
-                continue
+            set next [expr {$inserted + 1}]
+            switch [eco_give_drive $pin drive_buffer_${round}_${pass}_$next drive_net_${round}_${pass}_$next] {
+                raised {incr raised}
+                inserted {incr inserted}
             }
-            set loads {}
-            foreach load [get_pins -quiet -of_objects $sta_net] {
-                if {$load ne $pin} {
-                    lappend loads $load
-                }
-            }
-            if {![llength $loads] || [llength [get_ports -quiet -of_objects $sta_net]]} {
-                continue
-            }
-            set box [$iterm getBBox]
-            set dbu [$::eco_block getDbUnitsPerMicron]
-            incr inserted
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-                -buffer_name drive_buffer_${round}_${pass}_$inserted -net_name drive_net_${round}_${pass}_$inserted
         }
     }
     utl::info FLW 956 "routed repair, round $round, pass $pass: $raised buffers raised to 4x and $inserted 4x buffers put beside weak drivers on failing paths"

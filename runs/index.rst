@@ -530,3 +530,18 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - R14's placement with the ``scan_en`` tree (2,340 buffers in 4 levels)
      - not read
      - R15: the scan_en tree and the sign-off fixes of R14
+   * - R16
+     - b6e9c5a
+     - clean checkout of 4a2514b: ``make record FLOW_THREADS=14 THREADS=12``; routed repair run
+       again from R16's ``5_2_route.odb`` on da06b4b, f7574bf, c94c6d1 and 3facb5d (last, clean in
+       three rounds); base sign-off cut with 18 groups passed and slack failed, ECO revision not
+       ended
+     - -0.757 at detailed placement, +0.007 extracted after the routed repair, -0.0202 at sign-off
+       (slow, one endpoint)
+     - -1.77 at detailed placement
+     - +0.028 extracted after the routed repair, +0.0281 at sign-off (fast)
+     - 0
+     - 0 after detailed routing and each antenna round; sign-off DRC not ended
+     - 85,546 routed without fillers
+     - 48.8% (own floorplan check)
+     - R16: release 1.1 candidate with R14's sign-off fixes

@@ -2,35 +2,35 @@
 
 LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU on IHP SG13G2. It takes triangle strips on a 64-bit vertex stream, stores the vertices in the parameter buffer, and appends a pointer to every triangle to the list of each 32x32-pixel tile that it may cover, through four append lanes with 16 SRAM macros. Lists leave on a 128-bit burst write port, tile heads go to the renderer at the end of each list, and the registers sit behind AHB-Lite. The block is one flat level, `lobster_bin`, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed design of run R14 (release 1.1 candidate): macros in two columns, cells in the spine, clock cells in red](doc/images/routed_r14.png)
+![Routed design of run R16 (release 1.1 candidate): macros in two columns, cells in the spine, clock cells in red](doc/images/routed_r16.png)
 
-Release 1.0's routed design (R9) is `doc/images/routed_r9.png`.
+Release 1.0's routed design (R9) is `doc/images/routed_r9.png`, R14's `doc/images/routed_r14.png`.
 
-The congestion map at global route is `doc/images/congestion_r14.png` for R14, `doc/images/congestion_r13.png` for R13 and `doc/images/congestion_r7.png` for release 1.0 (drawn by the flow, scaled by `scripts/layout_picture.py`); R9 shares R7's stages up to detailed routing, so its global route is R7's.
+The congestion map at global route is `doc/images/congestion_r16.png` for R16, `doc/images/congestion_r14.png` for R14, `doc/images/congestion_r13.png` for R13 and `doc/images/congestion_r7.png` for release 1.0 (drawn by the flow, scaled by `scripts/layout_picture.py`); R9 shares R7's stages up to detailed routing, so its global route is R7's.
 
 **Status: release 1.0 is signed off at commit 027e272, run R11.** One `make record` from a clean checkout of 027e272 with an empty build folder, at its default `THREADS=8` (`runs/r11_make_record.rst`), rebuilt both revisions to GDS and gave **SIGNOFF PASS lobster_bin: 29 passed** and **SIGNOFF PASS lobster_bin_eco: 30 passed**, with both records leaving `runs/signoff.csv` unchanged. Every own check of the base passed, and so did the ECO's change check; the ECO database's port-register check missed (310.8 um against 300 um). The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R11's databases are R9's byte for byte, so the figures of release 1.0 below, measured on R9, are R11's. Release 1.0's RTL is frozen at commit 58ddc1f, and 1.0 remains buildable from 027e272. Release 1.0 did not time `scan_en` in the shift mode, gave `hresetn` the 2.9 ns default budget, and has the two design bugs below.
 
-**Release 1.1 is not signed off.** Its RTL is **frozen at commit b6e9c5a**, which mends two bugs of 1.0's RTL: an off-screen completing vertex could wait far more than 12 cycles for its first append behind a full output queue (the parser now waits for an output-queue entry to spare in every lane), and after `hresetn` alone a core reset applied the registers written since instead of the defaults. Its constraints time `scan_en` in the `shift` mode with the 16 ns test budget and `hresetn` with the AHB-Lite budget of 7.6 ns. Its clock tree is designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 273 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters, every clock net over a fanout of 8 is split by place, and the taps are balanced by delay buffers. No ECO or metal-change patch was written for these repairs: the base was laid out again. R14 (`runs/r14_release_1_1.rst`) is `make record FLOW_THREADS=12 THREADS=8` from a clean checkout of b6e9c5a (01:17 to 03:35 for the flow): it routed without overflow or DRC, and its base sign-off passed every check (LVS, DRC, routing, antenna, parasitics, clocks, power, IR drop, setup and hold in `func` at every corner) except three: **SIGNOFF FAIL lobster_bin: 26 passed; failed: slack, electrical, sdc**. `scan_en` misses its shift budget by 19.311 ns at slow (the placer's repair had fixed its 16,089 loads as a chain of `sg13g2_buf_1`), one output reads 300.8 fF against 300 fF, and the constraints' 40 ns `set_max_delay` for `scan_en` towards `hclk` breaks the locked limit of 7.25 ns. The fixes are on `main` (a `scan_en` tree grouped by place, the routed repair aiming 2% under the capacitance limit, and an input delay on `hclk` for `scan_en` in place of the `set_max_delay`); the first was judged on R14's placement in a scratch session (worst `scan_en` endpoint from -15.21 ns to +18.94 ns). R15, `make record FLOW_THREADS=8 THREADS=12` from a clean checkout of 43f5d9c, which carries them, started at 04:09; its routed repair stopped on RSZ-3006, because the capacitance limit lowered to 294 fF for the whole stage reached a net whose load is a `dont_touch` scan-out buffer. It stopped the same way with that limit kept to the decision whether a round has anything to repair (e7faeb6), since the repair with `scan_mode` free would buffer that net at any limit; with the nets into the `scan_out` buffers left as built (1ed350f) R15 was resumed from its routed database at 06:23, and the stop of that session ended it during its routed repair (`runs/r15_scan_enable_tree.rst`). The false paths that 5830425 set on `scan_en` between the clocks left the `shift` mode's crossings without a bound, which the early check of CI failed; since 4a2514b the two clocks are taken as one 40 ns shift clock in the `shift` mode, as the integration notes now require of the tester, and the crossing bounds of 7.25 ns apply in `func` only. R16 is `make record FLOW_THREADS=14 THREADS=12` from a clean checkout of 4a2514b, started at 07:16 on 26 December.
+**Release 1.1 is not signed off.** Its RTL is **frozen at commit b6e9c5a**, which mends two bugs of 1.0's RTL: an off-screen completing vertex could wait far more than 12 cycles for its first append behind a full output queue (the parser now waits for an output-queue entry to spare in every lane), and after `hresetn` alone a core reset applied the registers written since instead of the defaults. Its constraints time `scan_en` in the `shift` mode with the 16 ns test budget against both clocks, which are taken as one 40 ns shift clock in that mode, and `hresetn` with the AHB-Lite budget of 7.6 ns. Its clock tree is designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 273 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters, every clock net over a fanout of 8 is split by place, and the taps are balanced by delay buffers; `scan_en` gets a tree of its own grouped by place (`flow/scan_enable_tree.tcl`). No ECO or metal-change patch was written for these repairs: the base was laid out again. R14 (`runs/r14_release_1_1.rst`, clean checkout of b6e9c5a) gave **SIGNOFF FAIL lobster_bin: 26 passed; failed: slack, electrical, sdc** (`scan_en` -19.311 ns in `shift` through a chain of 1x buffers, one output at 300.8 fF, a 40 ns `set_max_delay` over the locked 7.25 ns). R15 (`runs/r15_scan_enable_tree.rst`) carried the first fixes and was ended in its routed repair by a session stop. **R16** (`runs/r16_release_1_1.rst`) is `make record FLOW_THREADS=14 THREADS=12` from a clean checkout of 4a2514b, started at 07:16 on 26 December; its routed repair was changed four times during the run and run again from R16's routed database each time, ending on 3facb5d, which judges slew, capacitance and fanout against each pin's Liberty limit as sign-off does (the flat 300 fF of e7faeb6 had been stricter than sign-off and kept rounds going). The flow ended at about 11:53 with +0.007 ns setup and +0.028 ns hold on its own extraction. Its base sign-off had judged 18 groups when this was written (`runs/r16_signoff_partial.txt`): lock, design, size, structure, placement, antenna, grid, equivalence, bench, coverage, crossings, parasitics, **electrical (19 of 19)**, corners, macros, exceptions, clocks, **constrained and sdc** passed, and **slack failed on one endpoint: setup in `func` at slow -0.020 ns** (`mem_ready` to `u_mem_port.mem_data[3]`), listed in `signoff/pending`; `shift` now passes (worst `scan_en` path +18.533 ns at slow, +20.535 ns at typical, +21.649 ns at fast). DRC, LVS, routing, power, IR drop, gate simulation, mutants, RTL and goals had not ended, and the ECO revision's flow and sign-off had not ended either, so R16 has no verdict and no views. The own checks of R16's final database run by hand: port registers pass, the floorplan check passes 6 of 7 (utilization 48.8%).
 
-Release 1.0 against R14, the candidate for release 1.1 (not released: its sign-off fails, above). R14's own figures come from `scripts/clock_report.tcl` with its SPEF, `scripts/cell_kinds.tcl` and `scripts/clock_nets.tcl` on its final database, and the rest from its base sign-off (`runs/r14_release_1_1.rst`, excerpt `runs/r14_signoff_excerpt.txt`):
+Release 1.0 against R14 and R16, the candidates for release 1.1 (neither released: R14's sign-off fails, R16's had not ended, above). The own figures come from `scripts/clock_report.tcl` with the final SPEF, `scripts/cell_kinds.tcl` and `scripts/clock_nets.tcl` on each final database, and the rest from the base sign-off (`runs/r14_release_1_1.rst` with `runs/r14_signoff_excerpt.txt`; `runs/r16_release_1_1.rst` with `runs/r16_signoff_partial.txt`, whose figures table was not written since the run was cut):
 
-| Figure | Release 1.0 (R9, R11) | R14 |
-|---|---|---|
-| `clk` registers at slow, insertion and spread (own clock report) | 3.528 to 4.894 ns, 1.365 ns | 1.982 to 2.317 ns, 0.335 ns |
-| `clk` registers at fast (own clock report) | not recorded | 0.967 to 1.175 ns, 0.208 ns |
-| Clock-tree cells | 6,570 | 5,073 |
-| Hold buffers | 3,172 | 495 (335 within 25 um of their load) |
-| Repair buffers | 12,366 | 12,619 |
-| Routed cells without fillers | 89,753 | 85,890 |
-| Cell and macro area, utilization | 3,406,310 um2, 51.2% | 3,209,275 um2, 48.3% |
-| Setup and hold slack in `func` (sign-off) | +0.0677 ns setup and +0.256 ns hold at slow, +0.052 ns hold at fast | +0.0253 ns setup and +0.230 ns hold at slow, +0.0415 ns hold at fast |
-| Setup in `shift` from `scan_en` (sign-off) | not timed | -19.311 ns at slow, -3.481 ns at typical, +5.575 ns at fast |
-| Clock-pin slew at typical | 141.77 ps (limit 150 ps) | 118.85 ps |
-| Port skew | 0.309 ns | 0.211 ns |
-| Power, typical, workload | 140.4 mW, clock 76.8 mW (55%) | 99.2 mW, clock group 36.0 mW (36.3%) |
-| Static IR drop | 0.552% `VDD`, 0.408% `VSS` | 0.363% `VDD`, 0.348% `VSS` |
-| Wire length | 8.31 m | 8.21 m, of which clock nets 635,764 um |
-| Sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL lobster_bin (26 passed; slack, electrical, sdc failed) |
+| Figure | Release 1.0 (R9, R11) | R14 | R16 |
+|---|---|---|---|
+| `clk` registers at slow, insertion and spread (own clock report) | 3.528 to 4.894 ns, 1.365 ns | 1.982 to 2.317 ns, 0.335 ns | 1.985 to 2.328 ns, 0.343 ns |
+| `clk` registers at fast (own clock report) | not recorded | 0.967 to 1.175 ns, 0.208 ns | 0.976 to 1.207 ns, 0.231 ns |
+| Clock-tree cells | 6,570 | 5,073 | 5,054 |
+| Hold buffers | 3,172 | 495 (335 within 25 um of their load) | 404 (236 within 25 um of their load) |
+| Repair buffers | 12,366 | 12,619 | 10,164, and 2,423 other buffers (the `scan_en` tree's among them) |
+| Routed cells without fillers | 89,753 | 85,890 | 85,546 |
+| Cell and macro area, utilization | 3,406,310 um2, 51.2% | 3,209,275 um2, 48.3% | 3,244,355 um2, 48.8% |
+| Setup and hold slack in `func` (sign-off) | +0.0677 ns setup and +0.256 ns hold at slow, +0.052 ns hold at fast | +0.0253 ns setup and +0.230 ns hold at slow, +0.0415 ns hold at fast | -0.0202 ns setup (one endpoint) and +0.2331 ns hold at slow, +0.0281 ns hold at fast |
+| Setup in `shift` from `scan_en` (sign-off) | not timed | -19.311 ns at slow, -3.481 ns at typical, +5.575 ns at fast | +18.533 ns at slow, +20.535 ns at typical, +21.649 ns at fast |
+| Clock-pin slew at typical | 141.77 ps (limit 150 ps) | 118.85 ps | clocks check passed (16 of 16); figure not read |
+| Port skew | 0.309 ns | 0.211 ns | clocks check passed; figure not read |
+| Power, typical, workload | 140.4 mW, clock 76.8 mW (55%) | 99.2 mW, clock group 36.0 mW (36.3%) | not run to its end |
+| Static IR drop | 0.552% `VDD`, 0.408% `VSS` | 0.363% `VDD`, 0.348% `VSS` | not run to its end |
+| Wire length | 8.31 m | 8.21 m, of which clock nets 635,764 um | 8.31 m (the routed repair's last route), of which clock nets 635,653 um |
+| Sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL lobster_bin (26 passed; slack, electrical, sdc failed) | no verdict: 18 groups passed, slack failed (one endpoint at -0.020 ns), the rest not ended |
 
 The targets below carry release 1.0's figures (R9 to R11), and R14's where the row says so.
 
@@ -43,7 +43,7 @@ The targets below carry release 1.0's figures (R9 to R11), and R14's where the r
 | Port skew | at most 0.5 ns | 0.309 ns at slow (`u_list_ctrl.rnd_tile[2]`) | R9 to R11 sign-off |
 | Register clock spread at slow (own aim) | about 0.4 ns | 3.528 to 4.894 ns, 1.365 ns | R9, `scripts/clock_report.tcl` |
 | SRAM input slew | at most 0.595 ns at slow | met, worst 0.530 ns (`u_lane3.u_block2` `A_DIN[4]`); R7 38 pins over | R9 to R11 sign-off |
-| Capacitance | at most 300 fF | met, worst 288.7 fF | R9 to R11 sign-off |
+| Capacitance | each pin's Liberty limit (300 fF for the 1x cells) | met, worst 288.7 fF; R14 one pin at 300.8 fF; R16 met (electrical 19 of 19) | R9 to R11 sign-off; R14, R16 sign-off |
 | Antenna | kit rules | 0 nets | R9 to R11 sign-off |
 | Recovery and removal of the resets | slack >= 0 | recovery +2.392 ns slow; removal +0.636 ns slow, +0.191 ns fast | R9 to R11 sign-off |
 | Throughput within strips | at most 3.0 cycles per triangle | 3.000 (from the sixth triangle, in strips on tiles that no earlier strip of the list has written; up to 3.098 over partly overlapping strips, below) | bench `test=workload`, R14's sign-off |
@@ -129,14 +129,15 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
 
 ## Open items
 
-`signoff/pending` lists R14's three sign-off failures of the base with their figures; the items below are those, the project's own aims and what a probe showed.
+`signoff/pending` lists R16's one sign-off failure of the base so far; the items below are that, the project's own aims and what a probe showed.
 
-- Release 1.1's sign-off (R14): `scan_en` in the shift mode at -19.311 ns (slow), one output at
-  300.8 fF, and a 40 ns `set_max_delay` over the locked 7.25 ns, in both revisions (SIGNOFF FAIL
-  lobster_bin_eco: 27 passed, the frozen check among them). The fixes are on `main`; R15, which
-  carries them, had not ended when this was written. R14's own checks passed except the floorplan
-  check's utilization (scan flush, four-state reset, port registers of both revisions, the ECO's
-  change check).
+- Release 1.1's sign-off (R16, cut): setup in `func` at slow -0.020 ns on one endpoint (`mem_ready`
+  to `u_mem_port.mem_data[3]`), which the routed repair's own extraction read at +0.007 ns; the
+  27 ps between the two were not traced. DRC, LVS, routing, power, IR drop, gate simulation, RTL,
+  mutants and goals of the base, the ECO revision's flow and sign-off, `--release`, the views of
+  both revisions and the own scan flush of R16 had not ended when R16 was cut. R14's three
+  failures are gone in R16 (`scan_en` +18.533 ns in `shift`, electrical 19 of 19, sdc 23 of 23).
+  The routed repair's round decision has no setup margin for what sign-off reads differently.
 - `make record` takes about 5 hours with the flow at 12 threads (R14: flow 2 h 18 min, base
   sign-off 1 h 28 min at 4 threads, the ECO revision's flow and sign-off beside it). With
   `THREADS=16` the two sign-offs together do not fit in the machine's 47 GB (R10).
@@ -147,7 +148,7 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
   routing), C5 (stage sizing without wire resistance) and C7 (root buffers larger than their
   loads) are open (`doc/design_review.rst`). The clock-pin slew at typical rose from R13's 93.3 ps to
   118.85 ps in R14 and was not traced; it is within the 150 ps limit.
-- Utilization: R14 reads 48.3% (cells and macros over the core) against the specification's 53% and
+- Utilization: R14 reads 48.3% and R16 48.8% (cells and macros over the core) against the specification's 53% and
   the own floorplan check's 50 to 56% band, since the designed tree and its few hold buffers took
   about 3,900 cells off R9's 89,753 and the outline is fixed by the specification. No change was
   made to the check or to the design to raise the figure.
