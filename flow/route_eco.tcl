@@ -69,6 +69,12 @@ proc eco_parasitics {stage} {
     }
     eco_read_spef [dict values $::eco_spef_nets]
     file delete $::env(LB_EXTRACT_ODB) $::env(LB_EXTRACT_SPEF)
+    # The port budgets' reference pins (at_mean_arrival) are chosen again on the extracted clock tree,
+    # as sign-off chooses them. Chosen once at the stage's start, mem_ready's stood on
+    # u_lane1.oq_addr[26] (2.306 ns at slow on R16's final extraction) where sign-off took
+    # u_lane3.entry[0].slots[2] (2.352 ns): the repair read +0.025 ns and sign-off -0.020 ns. Read
+    # again on that extraction in a scratch session, the SDC took sign-off's pin and read -0.0202 ns.
+    read_sdc $::env(LB_SDC_FILE)
     eco_report "extracted, $stage"
 }
 

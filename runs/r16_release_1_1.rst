@@ -175,7 +175,13 @@ The path: ``mem_ready`` with its 4.7 ns budget, referred to the clock pin of
 ``u_lane3.entry[0].slots[2]`` (2.352 ns), through ``input17366`` (``sg13g2_buf_1``), ``_160510_``
 (``nand2b_1``), ``rebuffer55685``, ``place47908`` and ``place47906`` (both ``sg13g2_buf_1``, 6 loads
 each; the second 0.365 ns into 46.2 fF) and ``_177313_`` (``mux2_1``, 0.470 ns). The routed repair
-read +0.007 ns on its own extraction; where the 27 ps between the two come from was not traced.
+read +0.007 ns as its worst slack on its own extraction. Traced after the run in a scratch session
+on R16's ``6_final.odb`` with the flow's extraction (slow scale 1.12): with the flow's written SDC,
+whose ``mem_ready`` budget refers to ``u_lane1.oq_addr[26]/CLK`` (chosen when the routed repair
+read the SDC at its start, before any extraction), the path reads +0.0251 ns; that pin's arrival is
+2.306 ns against 2.352 ns at sign-off's pin ``u_lane3.entry[0].slots[2]/CLK``, and every data and
+required figure of the path equals sign-off's. Reading ``constraints/lobster_bin.sdc`` again on the
+extraction chose sign-off's pin and read -0.0202 ns, sign-off's figure.
 Worst paths from the sign-off's reports: ``func`` hold +0.2331 ns at slow and +0.0281 ns at fast;
 ``shift`` setup +2.812 ns at slow (``rst_n``'s bound), ``scan_en`` at worst +18.533 ns (slow),
 +20.535 ns (typical), +21.649 ns (fast).
@@ -184,5 +190,6 @@ DRC, LVS, routing, power, IR drop, gate simulation, RTL, mutants, goals and the 
 ended, nor had the ECO revision's flow and sign-off; the run was cut when this record was landed,
 so R16 has no verdict, no views and no ``runs/signoff.csv`` row.
 
-Next: a setup margin for the routed repair's round decision (the port paths are judged against
-sign-off's reference pins), then the ECO and the views on the resulting database.
+After R16, ``flow/route_eco.tcl`` reads the SDC again after each extraction, so that the reference
+pins are chosen on the extracted clock tree as sign-off chooses them; not yet through a full run.
+Next: a full ``make record`` with it, then the ECO revision, ``--release`` and the views.

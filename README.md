@@ -132,12 +132,14 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
 `signoff/pending` lists R16's one sign-off failure of the base so far; the items below are that, the project's own aims and what a probe showed.
 
 - Release 1.1's sign-off (R16, cut): setup in `func` at slow -0.020 ns on one endpoint (`mem_ready`
-  to `u_mem_port.mem_data[3]`), which the routed repair's own extraction read at +0.007 ns; the
-  27 ps between the two were not traced. DRC, LVS, routing, power, IR drop, gate simulation, RTL,
+  to `u_mem_port.mem_data[3]`), which the routed repair read at +0.025 ns: it kept the port
+  budget's reference pin chosen at its start (`u_lane1.oq_addr[26]`), 45 ps earlier on the
+  extraction than the pin that sign-off chooses (`u_lane3.entry[0].slots[2]`). The routed repair
+  now chooses the reference pins again on each extraction (a scratch session on R16's final
+  database with that SDC read -0.0202 ns, sign-off's figure); not yet through a full run. DRC, LVS, routing, power, IR drop, gate simulation, RTL,
   mutants and goals of the base, the ECO revision's flow and sign-off, `--release`, the views of
   both revisions and the own scan flush of R16 had not ended when R16 was cut. R14's three
   failures are gone in R16 (`scan_en` +18.533 ns in `shift`, electrical 19 of 19, sdc 23 of 23).
-  The routed repair's round decision has no setup margin for what sign-off reads differently.
 - `make record` takes about 5 hours with the flow at 12 threads (R14: flow 2 h 18 min, base
   sign-off 1 h 28 min at 4 threads, the ECO revision's flow and sign-off beside it). With
   `THREADS=16` the two sign-offs together do not fit in the machine's 47 GB (R10).
