@@ -163,10 +163,10 @@ Base sign-off, cut
 
 ``make record`` started ``signoff run signoff/lobster_bin.toml -j 6 --out build/signoff/full
 --record`` at about 11:53, with the ECO revision's flow beside it. The groups that had ended when
-this record was written are in ``runs/r16_signoff_partial.txt``: 18 passed (lock, design, size,
+this record was written are in ``runs/r16_signoff_partial.txt``: 24 passed (lock, design, size,
 structure, placement, antenna, grid, equiv, bench, coverage, crossings, parasitics, electrical 19
-of 19, corners, macros, exceptions, clocks 16 of 16, constrained 19 of 19, sdc 23 of 23) and one
-failed::
+of 19, corners, macros, exceptions, clocks 16 of 16, constrained 19 of 19, sdc 23 of 23, routing,
+power, ir, lvs 11 of 11, gatesim 24 of 24) and one failed::
 
     FAIL  slack        41 of 42 items passed, 335 s
             fail setup/func/slow_1p08V_125C: -0.020191 ns (at least 0), mem_ready to u_mem_port.mem_data[3]$_DFFE_PP_/D; 1 of 33850 endpoints miss, by 0.02019 ns in all
@@ -186,8 +186,8 @@ Worst paths from the sign-off's reports: ``func`` hold +0.2331 ns at slow and +0
 ``shift`` setup +2.812 ns at slow (``rst_n``'s bound), ``scan_en`` at worst +18.533 ns (slow),
 +20.535 ns (typical), +21.649 ns (fast).
 
-DRC, LVS, routing, power, IR drop, gate simulation, RTL, mutants, goals and the record had not
-ended, nor had the ECO revision's flow and sign-off; the run was cut when this record was landed,
+The IR-drop logs read 0.27% on ``VDD`` and on ``VSS``. DRC, RTL, mutants, goals and the record had
+not ended, nor had the ECO revision's flow and sign-off; the run was cut when this record was landed,
 so R16 has no verdict, no views and no ``runs/signoff.csv`` row.
 
 After R16, ``flow/route_eco.tcl`` reads the SDC again after each extraction, so that the reference
