@@ -156,17 +156,18 @@ Final database
 Own checks of the final database, run by hand beside the sign-off: ``scripts/port_registers.tcl``
 passes all four rules (``vtx`` 195.5 um from its west pin and 160.6 um from the north core edge,
 ``mem`` 164.1 um, ``rnd`` 115.4 um); ``make check-floorplan`` passes 6 of 7 and fails utilization
-(48.8% against the band of 50 to 56%). The scan flush had not ended when this was written.
+(48.8% against the band of 50 to 56%). ``scripts/scan_flush.tcl`` on ``6_final.v`` passes (4,454
+shift cycles at 40 ns through the eight chains).
 
 Base sign-off, cut
 ------------------
 
 ``make record`` started ``signoff run signoff/lobster_bin.toml -j 6 --out build/signoff/full
 --record`` at about 11:53, with the ECO revision's flow beside it. The groups that had ended when
-this record was written are in ``runs/r16_signoff_partial.txt``: 24 passed (lock, design, size,
+this record was written are in ``runs/r16_signoff_partial.txt``: 26 passed (lock, design, size,
 structure, placement, antenna, grid, equiv, bench, coverage, crossings, parasitics, electrical 19
 of 19, corners, macros, exceptions, clocks 16 of 16, constrained 19 of 19, sdc 23 of 23, routing,
-power, ir, lvs 11 of 11, gatesim 24 of 24) and one failed::
+power, ir, lvs 11 of 11, gatesim 24 of 24, rtl, mutants) and one failed::
 
     FAIL  slack        41 of 42 items passed, 335 s
             fail setup/func/slow_1p08V_125C: -0.020191 ns (at least 0), mem_ready to u_mem_port.mem_data[3]$_DFFE_PP_/D; 1 of 33850 endpoints miss, by 0.02019 ns in all
@@ -186,8 +187,7 @@ Worst paths from the sign-off's reports: ``func`` hold +0.2331 ns at slow and +0
 ``shift`` setup +2.812 ns at slow (``rst_n``'s bound), ``scan_en`` at worst +18.533 ns (slow),
 +20.535 ns (typical), +21.649 ns (fast).
 
-The IR-drop logs read 0.27% on ``VDD`` and on ``VSS``. DRC, RTL, mutants, goals and the record had
-not ended, nor had the ECO revision's flow and sign-off; the run was cut when this record was landed,
+The IR-drop logs read 0.27% on ``VDD`` and on ``VSS``. DRC, goals and the record had not ended, nor had the ECO revision's flow and sign-off; the run was cut when this record was landed,
 so R16 has no verdict, no views and no ``runs/signoff.csv`` row.
 
 After R16, ``flow/route_eco.tcl`` reads the SDC again after each extraction, so that the reference
