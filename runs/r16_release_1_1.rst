@@ -193,3 +193,20 @@ so R16 has no verdict, no views and no ``runs/signoff.csv`` row.
 After R16, ``flow/route_eco.tcl`` reads the SDC again after each extraction, so that the reference
 pins are chosen on the extracted clock tree as sign-off chooses them; not yet through a full run.
 Next: a full ``make record`` with it, then the ECO revision, ``--release`` and the views.
+
+ECO revision
+------------
+
+``make eco-signoff`` ran beside the base's sign-off; the ECO flow ended at 12:22. By hand on its
+``6_final.odb``: ``make check-eco`` PASS (36 of 64,418 other cells added or resized, no clock-tree
+cell, clock net or flip-flop changed, 6 clock nets rerouted in part by -1.88 to +0.97 um, the 70
+``vtx_*`` pins moved and no other pin), ``scripts/port_registers.tcl`` PASS (``vtx`` 218.4 um from
+its north pin). Its sign-off (``-j 6 --out build/signoff/eco --record``), cut by the landing, had
+passed 22 groups (lock, design, size, structure, bench, antenna, coverage, crossings, grid, equiv,
+placement, parasitics, electrical 19 of 19, corners, frozen 5 of 5, exceptions, constrained,
+clocks, sdc, routing, power, macros) and failed one::
+
+    FAIL  slack        41 of 42 items passed, 354 s
+            fail setup/func/slow_1p08V_125C: -0.36499 ns (at least 0), u_lane2.oq_after_part[34]$_DFFE_PN0P_/Q to u_lane2.oq_data[94]$_DFF_P_/D; 4 of 33850 endpoints miss, by 0.5074 ns in all
+
+The path is inside lane 2 and does not fail in the base; its cause was not traced.

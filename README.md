@@ -10,7 +10,7 @@ The congestion map at global route is `doc/images/congestion_r16.png` for R16, `
 
 **Status: release 1.0 is signed off at commit 027e272, run R11.** One `make record` from a clean checkout of 027e272 with an empty build folder, at its default `THREADS=8` (`runs/r11_make_record.rst`), rebuilt both revisions to GDS and gave **SIGNOFF PASS lobster_bin: 29 passed** and **SIGNOFF PASS lobster_bin_eco: 30 passed**, with both records leaving `runs/signoff.csv` unchanged. Every own check of the base passed, and so did the ECO's change check; the ECO database's port-register check missed (310.8 um against 300 um). The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R11's databases are R9's byte for byte, so the figures of release 1.0 below, measured on R9, are R11's. Release 1.0's RTL is frozen at commit 58ddc1f, and 1.0 remains buildable from 027e272. Release 1.0 did not time `scan_en` in the shift mode, gave `hresetn` the 2.9 ns default budget, and has the two design bugs below.
 
-**Release 1.1 is not signed off.** Its RTL is **frozen at commit b6e9c5a**, which mends two bugs of 1.0's RTL: an off-screen completing vertex could wait far more than 12 cycles for its first append behind a full output queue (the parser now waits for an output-queue entry to spare in every lane), and after `hresetn` alone a core reset applied the registers written since instead of the defaults. Its constraints time `scan_en` in the `shift` mode with the 16 ns test budget against both clocks, which are taken as one 40 ns shift clock in that mode, and `hresetn` with the AHB-Lite budget of 7.6 ns. Its clock tree is designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 273 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters, every clock net over a fanout of 8 is split by place, and the taps are balanced by delay buffers; `scan_en` gets a tree of its own grouped by place (`flow/scan_enable_tree.tcl`). No ECO or metal-change patch was written for these repairs: the base was laid out again. R14 (`runs/r14_release_1_1.rst`, clean checkout of b6e9c5a) gave **SIGNOFF FAIL lobster_bin: 26 passed; failed: slack, electrical, sdc** (`scan_en` -19.311 ns in `shift` through a chain of 1x buffers, one output at 300.8 fF, a 40 ns `set_max_delay` over the locked 7.25 ns). R15 (`runs/r15_scan_enable_tree.rst`) carried the first fixes and was ended in its routed repair by a session stop. **R16** (`runs/r16_release_1_1.rst`) is `make record FLOW_THREADS=14 THREADS=12` from a clean checkout of 4a2514b, started at 07:16 on 26 December; its routed repair was changed four times during the run and run again from R16's routed database each time, ending on 3facb5d, which judges slew, capacitance and fanout against each pin's Liberty limit as sign-off does (the flat 300 fF of e7faeb6 had been stricter than sign-off and kept rounds going). The flow ended at about 11:53 with +0.007 ns setup and +0.028 ns hold on its own extraction. Its base sign-off had judged 27 groups when this was written (`runs/r16_signoff_partial.txt`): lock, design, size, structure, placement, antenna, grid, equivalence, bench, coverage, crossings, parasitics, **electrical (19 of 19)**, corners, macros, exceptions, clocks, **constrained and sdc**, routing, power, IR drop (0.27% on each rail in its logs), **LVS**, gate simulation, RTL and mutants passed, and **slack failed on one endpoint: setup in `func` at slow -0.020 ns** (`mem_ready` to `u_mem_port.mem_data[3]`), listed in `signoff/pending`; `shift` now passes (worst `scan_en` path +18.533 ns at slow, +20.535 ns at typical, +21.649 ns at fast). DRC, goals and the record had not ended, and the ECO revision's flow and sign-off had not ended either, so R16 has no verdict and no views. The own checks of R16's final database run by hand: scan flush and port registers pass, the floorplan check passes 6 of 7 (utilization 48.8%).
+**Release 1.1 is not signed off.** Its RTL is **frozen at commit b6e9c5a**, which mends two bugs of 1.0's RTL: an off-screen completing vertex could wait far more than 12 cycles for its first append behind a full output queue (the parser now waits for an output-queue entry to spare in every lane), and after `hresetn` alone a core reset applied the registers written since instead of the defaults. Its constraints time `scan_en` in the `shift` mode with the 16 ns test budget against both clocks, which are taken as one 40 ns shift clock in that mode, and `hresetn` with the AHB-Lite budget of 7.6 ns. Its clock tree is designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 273 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters, every clock net over a fanout of 8 is split by place, and the taps are balanced by delay buffers; `scan_en` gets a tree of its own grouped by place (`flow/scan_enable_tree.tcl`). No ECO or metal-change patch was written for these repairs: the base was laid out again. R14 (`runs/r14_release_1_1.rst`, clean checkout of b6e9c5a) gave **SIGNOFF FAIL lobster_bin: 26 passed; failed: slack, electrical, sdc** (`scan_en` -19.311 ns in `shift` through a chain of 1x buffers, one output at 300.8 fF, a 40 ns `set_max_delay` over the locked 7.25 ns). R15 (`runs/r15_scan_enable_tree.rst`) carried the first fixes and was ended in its routed repair by a session stop. **R16** (`runs/r16_release_1_1.rst`) is `make record FLOW_THREADS=14 THREADS=12` from a clean checkout of 4a2514b, started at 07:16 on 26 December; its routed repair was changed four times during the run and run again from R16's routed database each time, ending on 3facb5d, which judges slew, capacitance and fanout against each pin's Liberty limit as sign-off does (the flat 300 fF of e7faeb6 had been stricter than sign-off and kept rounds going). The flow ended at about 11:53 with +0.007 ns setup and +0.028 ns hold on its own extraction. Its base sign-off had judged 27 groups when this was written (`runs/r16_signoff_partial.txt`): lock, design, size, structure, placement, antenna, grid, equivalence, bench, coverage, crossings, parasitics, **electrical (19 of 19)**, corners, macros, exceptions, clocks, **constrained and sdc**, routing, power, IR drop (0.27% on each rail in its logs), **LVS**, gate simulation, RTL and mutants passed, and **slack failed on one endpoint: setup in `func` at slow -0.020 ns** (`mem_ready` to `u_mem_port.mem_data[3]`), listed in `signoff/pending`; `shift` now passes (worst `scan_en` path +18.533 ns at slow, +20.535 ns at typical, +21.649 ns at fast). DRC, goals and the record had not ended, so R16 has no verdict and no views. The ECO revision's flow on R16's base ended at 12:22: its change check passes (36 of 64,418 other cells, no clock-tree cell, clock net or flip-flop changed) and so do its port registers (`vtx` 218.4 um from its north pin); its sign-off, also cut, had passed 22 groups (frozen 5 of 5, electrical 19 of 19, sdc and constrained among them) and failed slack: **setup in `func` at slow -0.365 ns** on 4 endpoints inside lane 2 (`u_lane2.oq_after_part[34]` to `u_lane2.oq_data[94]`), which the base does not show and which was not traced. The own checks of R16's final database run by hand: scan flush and port registers pass, the floorplan check passes 6 of 7 (utilization 48.8%).
 
 Release 1.0 against R14 and R16, the candidates for release 1.1 (neither released: R14's sign-off fails, R16's had not ended, above). The own figures come from `scripts/clock_report.tcl` with the final SPEF, `scripts/cell_kinds.tcl` and `scripts/clock_nets.tcl` on each final database, and the rest from the base sign-off (`runs/r14_release_1_1.rst` with `runs/r14_signoff_excerpt.txt`; `runs/r16_release_1_1.rst` with `runs/r16_signoff_partial.txt`, whose figures table was not written since the run was cut):
 
