@@ -25,6 +25,9 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base_$corner.spef
     file delete $::env(RESULTS_DIR)/6_0_base_$corner.spef
 }
+# The port budgets take their reference pins from the clock arrivals when the SDC is read, so it is
+# read again on the extraction, as the base's routed repair does, to time the ports as sign-off does.
+read_sdc $::env(LB_ECO_SDC_FILE)
 
 set vtx_in [get_ports {vtx_valid vtx_data[*] vtx_list[*] vtx_eos vtx_eol}]
 set rnd_out [get_ports {rnd_valid rnd_tile[*] rnd_list[*] rnd_head[*] rnd_empty rnd_last}]
@@ -125,18 +128,49 @@ set register_cells [get_lib_cells $registers]
 set_dont_use $register_cells
 utl::info FLW 961 "[llength $clock_nets] clock nets and [dict size $kept] registers, macros and clock cells kept"
 
+# The design-rule repair works on the vertex pins' nets only; every other signal net is held as the
+# base routed and repaired it. On R16 a repair of the whole design put a 1x buffer after fanout55961
+# (fanout 10 over the cells' limit of 8, which sign-off reports but does not hold to), leaving the
+# same fanout on the new buffer, and its 250 fF of routed load cost the lane 2 path
+# u_lane2.oq_after_part[34] to u_lane2.oq_data[94] 0.74 ns: -0.365 ns at sign-off, where the setup
+# repair, on the placement estimate, had read +0.007 ns.
+set vtx_nets {}
+foreach name $names {
+    dict set vtx_nets [[[$block findBTerm $name] getNet] getName] 1
+}
+proc eco_hold_other_nets {block vtx_nets} {
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $vtx_nets [$net getName]]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+    return $held_nets
+}
+proc eco_release_nets {held_nets} {
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+}
 set design_args {-slew_margin 10 -cap_margin 10 -match_cell_footprint}
+set held_nets [eco_hold_other_nets $block $vtx_nets]
+utl::info FLW 969 "design-rule repair on [dict size $vtx_nets] vertex pin nets, [llength $held_nets] other nets held"
 repair_design {*}$design_args
+eco_release_nets $held_nets
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer" -skip_buffer_removal -match_cell_footprint -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -match_cell_footprint -repair_tns 100
 # The second pass of repair_design only takes up what the timing repair left. On R9's final database
 # it stopped at RSZ-0074 on net53530 (its global route reached 1 of its 8 pins after the setup
 # repair resized a cell on it), with the estimate's source set to the placement too. It is then
 # reported and the ECO goes on; whatever stays over a limit is listed below and judged by sign-off.
+set held_nets [eco_hold_other_nets $block $vtx_nets]
 if {[catch {repair_design {*}$design_args} message]} {
     utl::warn FLW 965 "ECO: the second repair_design stopped: $message"
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+eco_release_nets $held_nets
 foreach object $held {
     $object setDoNotTouch 0
 }
