@@ -209,4 +209,34 @@ clocks, sdc, routing, power, macros) and failed one::
     FAIL  slack        41 of 42 items passed, 354 s
             fail setup/func/slow_1p08V_125C: -0.36499 ns (at least 0), u_lane2.oq_after_part[34]$_DFFE_PN0P_/Q to u_lane2.oq_data[94]$_DFF_P_/D; 4 of 33850 endpoints miss, by 0.5074 ns in all
 
-The path is inside lane 2 and does not fail in the base; its cause was not traced.
+The path is inside lane 2 and does not fail in the base.
+
+Traced after the run, in a scratch STA session of sign-off's final databases and slow SPEF of both
+revisions with their SDCs: in the base the path runs ``place51148`` (``buf_2``), ``fanout55632``
+and ``fanout55961`` (both ``buf_1``, the second with 10 loads, over the cells' fanout limit of 8,
+which sign-off lists in ``max_fanout.rpt`` and does not hold to) and ends +0.468 ns. In the ECO
+revision ``fanout55961`` carries 3 loads and a new ``fanout55987`` (``buf_1``) the 10, at 250.4 fF
+and a 1.578 ns slew; ``fanout55632`` became a ``buf_2``. The ECO's log shows why: its
+``repair_design``, run on the whole design with 10% slew and capacitance margins, found 5 slew, 2
+fanout and 3 capacitance violations on nets the ECO had not touched and put in 2 buffers; its setup
+repair then read -0.533 ns at ``u_lane2.oq_data[94]`` and raised ``fanout55632`` to +0.007 ns on
+the placement estimate of the new nets, which the routed wire of the new buffer did not keep.
+
+7bca119 holds every signal net but the vertex pins' during the ECO's ``repair_design``
+(``FLW-0969``), since the base was repaired as routed, and reads the SDC again on the base
+extraction. The ECO was run again on R16's ``6_final.odb`` in R16's clone with that repair (the
+SDC read not yet in it), ``make eco FLOW_THREADS=2``, 13:17 to 14:45 (three antenna rounds)::
+
+    [INFO FLW-0969] design-rule repair on 70 vertex pin nets, 80295 other nets held
+    repair_design: 0 buffers, 0 nets repaired; repair_timing: no setup violations found;
+    1 hold buffer (u_lane3.u_tail.u_macro/A_ADDR[2], +0.028 to +0.043 ns on the estimate)
+
+``make check-eco`` on it: PASS, 21 of 64,418 other cells changed, 1 clock net rerouted in part
+(-0.59 um). ``signoff run signoff/lobster_bin_eco.toml --only slack -j 1`` (670 s)::
+
+    FAIL  slack        41 of 42 items passed, 670 s
+            fail setup/func/slow_1p08V_125C: -0.020286 ns (at least 0), mem_ready to u_mem_port.mem_data[3]$_DFFE_PP_/D; 1 of 33850 endpoints miss, by 0.02029 ns in all
+    figures: period_ns=7.25 setup_slack_ns=-0.020286 hold_slack_ns=0.042751
+
+The lane 2 paths pass; the one miss left is the base's ``mem_ready`` path, which the ECO does not
+touch.
