@@ -1,0 +1,136 @@
+R17: release 1.1 candidate from a clean checkout, routed repair choosing the reference pins on each extraction
+=============================================================================================================
+
+R17 is ``make record FLOW_THREADS=14 THREADS=12`` in a clean clone of commit 376a7ce beside the
+working tree, with ``build`` a link to an empty folder under ``/var/cache``, started at 13:15 UTC on
+26 December. Against R16 it carries e41eb42: the routed repair reads the SDC again after each
+extraction, so that the port budgets' reference pins are chosen on the extracted clock tree as
+sign-off chooses them. The RTL is R14's (frozen at b6e9c5a).
+
+While the base flow ran, the clone was moved on to 7bca119 (the ECO's design-rule repair held to the
+vertex pins' nets and its SDC read again on the base extraction, from the trace of R16's ECO miss in
+``runs/r16_release_1_1.rst``), then to a35e851 (the setup row of ``signoff/pending`` removed). Neither
+commit changes an input of the base flow; the ECO revision's flow started after both.
+
+Placement, clock tree, routing
+------------------------------
+
+Every figure up to detailed routing equals R16's (same netlist, constraints and flow):
+-1.333 ns at global placement (1,452 s at 14 threads), -0.757 ns (TNS -1.77 ns) at detailed
+placement, the clock tree of R16 (273 ``clk`` taps at 2.179 to 2.302 ns mean register arrival at
+slow after 145 delay buffers, the ``scan_en`` tree of 2,340 buffers, 65 clock nets split), no
+overflow at global routing (-0.701 ns, hold -0.146 ns), detailed routing 2,169 s at 14 threads with
+0 violations.
+
+Routed repair
+-------------
+
+2,728 s at 14 threads, three rounds (``5_3_fillcell.log``)::
+
+    routed timing, extracted, round1:   setup -0.470 ns (TNS -11.73 ns), hold -0.095 ns
+    [INFO FLW-0964] routed repair, round 1: 3 cell outputs within 2% of their capacitance limit or over it
+    [INFO FLW-0949] routed repair, round 1: 22 buffers beside SRAM inputs over 0.536 ns
+    [INFO FLW-0956] routed repair, round 1, pass 1: 34 buffers raised to 4x and 37 4x buffers put beside weak drivers on failing paths
+    [INFO FLW-0947] routed repair, round 1: 235 hold buffers moved to their loads
+    [INFO FLW-0941] routed repair, round 1: 1691 nets routed again
+    routed timing, extracted, round2:   setup -0.046 ns (TNS -0.11 ns), hold +0.028 ns
+    [INFO FLW-0949] routed repair, round 2: 38 buffers beside SRAM inputs over 0.536 ns
+    [INFO FLW-0956] routed repair, round 2, pass 2: 2 buffers raised to 4x and 2 4x buffers put beside weak drivers on failing paths
+    [INFO FLW-0941] routed repair, round 2: 215 nets routed again
+    routed timing, extracted, round3:   setup +0.056 ns, hold +0.029 ns
+    [INFO FLW-0964] routed repair, round 3: 0 cell outputs within 2% of their capacitance limit or over it
+    [INFO FLW-0946] routed repair: round 3 found nothing to repair
+
+Round 1 is R16's round 1. Round 2's extraction reads -0.046 ns where R16's read +0.008 ns: with the
+SDC read again on the extraction, the ``mem_ready`` budget refers to the clock pin that sign-off
+takes, and the round repairs it. The flow ended at 15:31 (2 h 16 min after the start); the flow's
+report reads 3,244,449 um2 of cells and macros (49% utilization).
+
+Final database
+--------------
+
+Own sessions on ``6_final.odb`` (``scripts/cell_kinds.tcl``, ``scripts/clock_nets.tcl``,
+``scripts/clock_report.tcl`` with ``6_final.spef``), run by hand beside the sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R16
+     - R17
+   * - logic, inverters, buffers, flip-flops, clock gates, ties
+     - 40,864, 6,100, 2,423, 15,957, 112, 3,430
+     - 40,864, 6,100, 2,424, 15,957, 112, 3,430
+   * - clock-tree cells
+     - 5,054
+     - 5,054
+   * - hold buffers
+     - 404 (236 within 25 um of their load)
+     - 402 (6,564.5 um2; 234 within 25 um, median 11.5 um)
+   * - repair buffers
+     - 10,164
+     - 10,170 (port 371, SRAM 1,342, setup split 271, long net 3,905, fanout 3,457, other 824)
+   * - antenna diodes
+     - 1,022
+     - 1,025
+   * - clock nets
+     - 635,653 um
+     - 635,660 um routed (half-perimeter 536,386 um)
+   * - ``clk`` registers at slow
+     - 1.985 to 2.328 ns (0.343)
+     - 1.985 to 2.329 ns (0.343, mean 2.160)
+   * - ``clk`` registers at fast
+     - 0.976 to 1.207 ns
+     - 0.976 to 1.205 ns (0.229)
+   * - ``clk`` SRAM pins at slow
+     - 1.775 to 2.022 ns
+     - 1.775 to 2.022 ns
+   * - ``hclk`` registers at slow
+     - 0.980 to 1.002 ns
+     - 0.980 to 1.003 ns
+
+Layout picture ``doc/images/routed_r17.png`` (``scripts/layout_picture.py`` on ``6_final.odb``).
+
+Base sign-off
+-------------
+
+``make record`` started ``signoff run signoff/lobster_bin.toml -j 6 --out build/signoff/full
+--record`` at 15:31 with the ECO revision's flow beside it. That first run had the setup row of
+``signoff/pending`` of 852b894 in the clone and judged slack at 298 s::
+
+    FAIL  slack        42 of 43 items passed, 298 s
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row lobster_bin*:slack:setup/func/slow_1p08V_125C: remove the row
+
+Every timing item passed; the one failure was the stale row. The row was removed on ``main``
+(a35e851), the clone moved to it, and that run stopped at 15:39 after 18 groups had passed (its
+printed lines ended with ``antenna``), so ``make record`` cannot exit 0 for R17. The base's sign-off
+was started again by hand on the same build, ``signoff run signoff/lobster_bin.toml -j 6 --out
+build/signoff/full --record`` from 15:39, and beside it ``signoff run signoff/lobster_bin.toml
+--release -j 3 --out build/signoff/release_base``.
+
+Worst paths from the sign-off's reports (``build/signoff/full/timing``), all groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+   * - ``func``, slow
+     - +0.0559 (``mem_ready`` to ``u_mem_port.mem_data[127]``)
+     - +0.2332
+   * - ``func``, typical
+     - +0.9328
+     - +0.0947
+   * - ``func``, fast
+     - +1.4359
+     - +0.0287
+   * - ``shift``, slow
+     - +2.8085
+     - +0.2332
+   * - ``shift``, typical
+     - +4.5836
+     - +0.0946
+   * - ``shift``, fast
+     - +5.6006
+     - +0.0286
