@@ -94,38 +94,38 @@ The timing models carry the insertion delay of that tree, from the pin to the
 earliest and the latest register or SRAM clock pin with the 5% derates. Release
 1.1 changes it, since its tree is designed from the floorplan (LOBSTER-BIN
 floorplan, Clock tree): the top level must balance its own clocks to these
-figures, not to release 1.0's. Release 1.1 is not signed off yet. In R14's
-models of the base revision, built by ``make views-base`` from R14's final
-database, it is as follows for a rising edge:
+figures, not to release 1.0's. In R17's models of the base revision, built by
+``make views-base`` from R17's final database (``runs/r17_release_1_1.rst``),
+it is as follows for a rising edge:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk``, release 1.1 (R14)
-     - ``hclk``, release 1.1 (R14)
+     - ``clk``, release 1.1 (R17)
+     - ``hclk``, release 1.1 (R17)
      - ``clk``, release 1.0 (R9)
      - ``hclk``, release 1.0 (R9)
    * - ``slow``
-     - 1.85 to 2.37 ns
-     - 0.95 to 0.97 ns
+     - 1.79 to 2.38 ns
+     - 0.95 to 0.98 ns
      - 3.51 to 4.95 ns
      - 1.30 to 1.45 ns
    * - ``typ``
-     - 1.22 to 1.56 ns
-     - 0.61 to 0.62 ns
+     - 1.18 to 1.59 ns
+     - 0.62 to 0.64 ns
      - 2.23 to 3.15 ns
      - 0.83 to 0.92 ns
    * - ``fast``
-     - 0.86 to 1.10 ns
-     - 0.42 to 0.43 ns
+     - 0.83 to 1.12 ns
+     - 0.42 to 0.44 ns
      - 1.54 to 2.17 ns
      - 0.57 to 0.64 ns
 
 The earliest ``clk`` figure is an SRAM clock pin's: the SRAMs are clocked up to
 about 0.2 ns before the registers around them, which their read path uses. The
-registers alone read 1.982 to 2.317 ns at slow without derates in
-``scripts/clock_report.tcl`` on R14's final database and its extraction.
+registers alone read 1.985 to 2.329 ns at slow without derates in
+``scripts/clock_report.tcl`` on R17's final database and its extraction.
 
 ``rst_n`` may be asserted at any time. It is released through a two-flop
 synchronizer on ``clk``, so it has no input delay, a bound of 7.25 ns on its

@@ -134,3 +134,43 @@ Worst paths from the sign-off's reports (``build/signoff/full/timing``), all gro
    * - ``shift``, fast
      - +5.6006
      - +0.0286
+
+Views
+-----
+
+``make views-base views-ports-base FLOW_THREADS=2`` from 15:31 (after the flow's GDS) and ``make
+views-eco views-ports-eco FLOW_THREADS=2`` from 16:15 (after the ECO revision's flow), in the clone
+on R17's two final databases; both exited 0. The port comparison of each view's ``func`` SDC with
+the project's constraints (``scripts/port_slack_compare.awk``, tolerance 2 ps)::
+
+    lobster_bin slow: setup 382 ports timed, 0 more than 0.002 ns apart, largest 0.0009 ns (mem_ready 0.0559 against 0.0568)
+    lobster_bin slow: hold 381 ports timed, 0 more than 0.002 ns apart, largest 0.0009 ns (mem_ready 0.8461 against 0.8452)
+    lobster_bin fast: setup 382 ports timed, 0 more than 0.002 ns apart, largest 0.0005 ns (mem_ready 1.4359 against 1.4364)
+    lobster_bin fast: hold 381 ports timed, 0 more than 0.002 ns apart, largest 0.0004 ns (scan_in[0] 0.1306 against 0.1302)
+    lobster_bin_eco slow: setup 382 ports timed, 0 more than 0.002 ns apart, largest 0.0004 ns (vtx_data[62] 1.3816 against 1.3812)
+    lobster_bin_eco slow: hold 381 ports timed, 0 more than 0.002 ns apart, largest 0.0003 ns (mem_ready 0.8461 against 0.8464)
+    lobster_bin_eco fast: setup 382 ports timed, 0 more than 0.002 ns apart, largest 0.0006 ns (mem_ready 1.4359 against 1.4365)
+    lobster_bin_eco fast: hold 381 ports timed, 0 more than 0.002 ns apart, largest 0.0006 ns (mem_ready 0.2708 against 0.2702)
+
+Insertion delay in the timing models (``min_clock_tree_path`` and ``max_clock_tree_path``, rising
+edge, 5% derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, base
+     - ``clk``, ECO
+     - ``hclk``, both
+   * - slow
+     - 1.795 to 2.380 ns
+     - 1.795 to 2.382 ns
+     - 0.953 to 0.977 ns
+   * - typical
+     - 1.179 to 1.586 ns
+     - 1.179 to 1.588 ns
+     - 0.616 to 0.635 ns
+   * - fast
+     - 0.826 to 1.124 ns
+     - 0.826 to 1.125 ns
+     - 0.423 to 0.439 ns
