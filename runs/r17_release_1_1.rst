@@ -174,3 +174,30 @@ edge, 5% derates):
      - 0.826 to 1.124 ns
      - 0.826 to 1.125 ns
      - 0.423 to 0.439 ns
+
+The base sign-off run again by hand (15:39 to 17:02, ``-j 6 --record``, with the ECO revision's
+flow and sign-off beside it) ended::
+
+    PASS  drc          3 of 3 items passed, 4916 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_triangle=3 bench_vertex_to_block_cycles=6 bench_offscreen_vertex_to_block_cycles=1 synth_cells=1.3356e+05 die_area_um2=6.8757e+06 core_area_um2=6.6508e+06 cell_area_um2=1.7412e+06 wire_length_um=8.3074e+06 power_mw=99.185 period_ns=7.25 setup_slack_ns=0.055895 hold_slack_ns=0.028627 timed_endpoints=87133 exceptions=8 excepted_endpoints=19051 max_delays_ns=7.25
+    SIGNOFF PASS lobster_bin: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its slack per check, mode and corner and the worst paths are in ``runs/r17_signoff_excerpt.txt``
+(``scripts/signoff_excerpt.py`` on its output folder); ``runs/signoff.csv`` takes its 16 figures.
+From its ``report.json``: clock-pin slew at typical 125.29 ps (``u_lane0.oq_data[7]``, limit 150
+ps), port skew 0.174 ns at slow for ``clk`` (limit 0.5 ns) and 0.014 ns for ``hclk``, power 99.19
+mW at typical on the workload, of which the clock network 35.96 mW (36.3%), static IR drop 0.268% on
+``VDD`` and 0.271% on ``VSS``.
+
+A first ``--release`` run of the base (``-j 2``, then ``-j 3``, from 15:39) was stopped at 16:09
+with 8 groups passed, when the four sign-off runs beside the ECO's flow left 2 GB of the machine's
+47 GB free; an ECO ``--release`` run started at 16:08 was stopped with it. Both ``--release`` runs
+started again at 17:02, when the base's ``--record`` run had ended.
+
+The own checks that ``make record`` ran after its first base sign-off had stopped (in
+``build/signoff/base.log``): the floorplan check passes 6 of 7 and fails utilization (48.8% against
+the band of 50 to 56%), the port registers pass all four rules (``vtx`` 195.5 um from its west pin,
+160.6 um from the north core edge; ``mem`` 164.1 um; ``rnd`` 115.4 um), scan flush passes (4,454
+shift cycles) and the four-state reset check passes.
