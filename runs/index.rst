@@ -534,8 +534,9 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - b6e9c5a
      - clean checkout of 4a2514b: ``make record FLOW_THREADS=14 THREADS=12``; routed repair run
        again from R16's ``5_2_route.odb`` on da06b4b, f7574bf, c94c6d1 and 3facb5d (last, clean in
-       three rounds); base sign-off cut with 18 groups passed and slack failed, ECO revision not
-       ended
+       three rounds); base sign-off cut with 26 groups passed and slack failed; ECO sign-off cut
+       with 22 passed and slack failed (-0.365 ns in lane 2, traced to the ECO's whole-design
+       ``repair_design``; the ECO run again on R16's base with 7bca119 misses on ``mem_ready`` alone)
      - -0.757 at detailed placement, +0.007 extracted after the routed repair, -0.0202 at sign-off
        (slow, one endpoint)
      - -1.77 at detailed placement
@@ -545,3 +546,17 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 85,546 routed without fillers
      - 48.8% (own floorplan check)
      - R16: release 1.1 candidate with R14's sign-off fixes
+   * - R17
+     - b6e9c5a
+     - clean checkout of 376a7ce: ``make record FLOW_THREADS=14 THREADS=12`` (the clone moved to
+       7bca119 and a35e851 before the ECO's flow and sign-off); base sign-off run again by hand after
+       the stale pending row, SIGNOFF PASS lobster_bin (29 passed); ECO revision: see the record
+     - -0.757 at detailed placement, +0.056 extracted after the routed repair, +0.0559 at sign-off
+       (slow)
+     - -1.77 at detailed placement
+     - +0.029 extracted after the routed repair, +0.0287 at sign-off (fast)
+     - 0
+     - 0 after detailed routing and each antenna round; sign-off DRC clean
+     - 85,554 routed without fillers
+     - 48.8% (own floorplan check)
+     - R17: release 1.1 candidate, routed repair choosing the reference pins on each extraction

@@ -2,35 +2,36 @@
 
 LOBSTER-BIN is the polygon-list tile binner of a tile-based deferred display GPU on IHP SG13G2. It takes triangle strips on a 64-bit vertex stream, stores the vertices in the parameter buffer, and appends a pointer to every triangle to the list of each 32x32-pixel tile that it may cover, through four append lanes with 16 SRAM macros. Lists leave on a 128-bit burst write port, tile heads go to the renderer at the end of each list, and the registers sit behind AHB-Lite. The block is one flat level, `lobster_bin`, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed design of run R16 (release 1.1 candidate): macros in two columns, cells in the spine, clock cells in red](doc/images/routed_r16.png)
+![Routed design of run R17 (release 1.1): macros in two columns, cells in the spine, clock cells in red](doc/images/routed_r17.png)
 
-Release 1.0's routed design (R9) is `doc/images/routed_r9.png`, R14's `doc/images/routed_r14.png`.
+Release 1.0's routed design (R9) is `doc/images/routed_r9.png`, R14's `doc/images/routed_r14.png`, R16's `doc/images/routed_r16.png`.
 
-The congestion map at global route is `doc/images/congestion_r16.png` for R16, `doc/images/congestion_r14.png` for R14, `doc/images/congestion_r13.png` for R13 and `doc/images/congestion_r7.png` for release 1.0 (drawn by the flow, scaled by `scripts/layout_picture.py`); R9 shares R7's stages up to detailed routing, so its global route is R7's.
+The congestion map at global route is `doc/images/congestion_r16.png` for R16 (R17's global route gave R16's figures: no overflow, 10,016,251 um, -0.701 ns), `doc/images/congestion_r14.png` for R14, `doc/images/congestion_r13.png` for R13 and `doc/images/congestion_r7.png` for release 1.0 (drawn by the flow, scaled by `scripts/layout_picture.py`); R9 shares R7's stages up to detailed routing, so its global route is R7's.
 
 **Status: release 1.0 is signed off at commit 027e272, run R11.** One `make record` from a clean checkout of 027e272 with an empty build folder, at its default `THREADS=8` (`runs/r11_make_record.rst`), rebuilt both revisions to GDS and gave **SIGNOFF PASS lobster_bin: 29 passed** and **SIGNOFF PASS lobster_bin_eco: 30 passed**, with both records leaving `runs/signoff.csv` unchanged. Every own check of the base passed, and so did the ECO's change check; the ECO database's port-register check missed (310.8 um against 300 um). The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R11's databases are R9's byte for byte, so the figures of release 1.0 below, measured on R9, are R11's. Release 1.0's RTL is frozen at commit 58ddc1f, and 1.0 remains buildable from 027e272. Release 1.0 did not time `scan_en` in the shift mode, gave `hresetn` the 2.9 ns default budget, and has the two design bugs below.
 
-**Release 1.1 is not signed off.** Its RTL is **frozen at commit b6e9c5a**, which mends two bugs of 1.0's RTL: an off-screen completing vertex could wait far more than 12 cycles for its first append behind a full output queue (the parser now waits for an output-queue entry to spare in every lane), and after `hresetn` alone a core reset applied the registers written since instead of the defaults. Its constraints time `scan_en` in the `shift` mode with the 16 ns test budget against both clocks, which are taken as one 40 ns shift clock in that mode, and `hresetn` with the AHB-Lite budget of 7.6 ns. Its clock tree is designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 273 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters, every clock net over a fanout of 8 is split by place, and the taps are balanced by delay buffers; `scan_en` gets a tree of its own grouped by place (`flow/scan_enable_tree.tcl`). No ECO or metal-change patch was written for these repairs: the base was laid out again. R14 (`runs/r14_release_1_1.rst`, clean checkout of b6e9c5a) gave **SIGNOFF FAIL lobster_bin: 26 passed; failed: slack, electrical, sdc** (`scan_en` -19.311 ns in `shift` through a chain of 1x buffers, one output at 300.8 fF, a 40 ns `set_max_delay` over the locked 7.25 ns). R15 (`runs/r15_scan_enable_tree.rst`) carried the first fixes and was ended in its routed repair by a session stop. **R16** (`runs/r16_release_1_1.rst`) is `make record FLOW_THREADS=14 THREADS=12` from a clean checkout of 4a2514b, started at 07:16 on 26 December; its routed repair was changed four times during the run and run again from R16's routed database each time, ending on 3facb5d, which judges slew, capacitance and fanout against each pin's Liberty limit as sign-off does (the flat 300 fF of e7faeb6 had been stricter than sign-off and kept rounds going). The flow ended at about 11:53 with +0.007 ns setup and +0.028 ns hold on its own extraction. Its base sign-off had judged 27 groups when this was written (`runs/r16_signoff_partial.txt`): lock, design, size, structure, placement, antenna, grid, equivalence, bench, coverage, crossings, parasitics, **electrical (19 of 19)**, corners, macros, exceptions, clocks, **constrained and sdc**, routing, power, IR drop (0.27% on each rail in its logs), **LVS**, gate simulation, RTL and mutants passed, and **slack failed on one endpoint: setup in `func` at slow -0.020 ns** (`mem_ready` to `u_mem_port.mem_data[3]`), listed in `signoff/pending`; `shift` now passes (worst `scan_en` path +18.533 ns at slow, +20.535 ns at typical, +21.649 ns at fast). DRC, goals and the record had not ended, so R16 has no verdict and no views. The ECO revision's flow on R16's base ended at 12:22: its change check passes (36 of 64,418 other cells, no clock-tree cell, clock net or flip-flop changed) and so do its port registers (`vtx` 218.4 um from its north pin); its sign-off, also cut, had passed 22 groups (frozen 5 of 5, electrical 19 of 19, sdc and constrained among them) and failed slack: **setup in `func` at slow -0.365 ns** on 4 endpoints inside lane 2 (`u_lane2.oq_after_part[34]` to `u_lane2.oq_data[94]`), which the base does not show and which was not traced. The own checks of R16's final database run by hand: scan flush and port registers pass, the floorplan check passes 6 of 7 (utilization 48.8%).
+**Release 1.1: the base revision is signed off; the ECO revision's sign-off is given below as it stands.** Its RTL is **frozen at commit b6e9c5a**, which mends two bugs of 1.0's RTL: an off-screen completing vertex could wait far more than 12 cycles for its first append behind a full output queue (the parser now waits for an output-queue entry to spare in every lane), and after `hresetn` alone a core reset applied the registers written since instead of the defaults. Its constraints time `scan_en` in the `shift` mode with the 16 ns test budget against both clocks, which are taken as one 40 ns shift clock in that mode, and `hresetn` with the AHB-Lite budget of 7.6 ns. Its clock tree is designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 273 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters, every clock net over a fanout of 8 is split by place, and the taps are balanced by delay buffers; `scan_en` gets a tree of its own grouped by place (`flow/scan_enable_tree.tcl`). No ECO or metal-change patch was written for these repairs: the base was laid out again. **R17** (`runs/r17_release_1_1.rst`) is `make record FLOW_THREADS=14 THREADS=12` from a clean checkout of 376a7ce with an empty build folder, started at 13:15 on 26 December; the clone was moved to 7bca119 (the ECO's design-rule repair held to the vertex pins' nets) and a35e851 (the setup row of `signoff/pending` removed) before the stages that read them. The flow ended at 15:31 with +0.056 ns setup and +0.029 ns hold on its own extraction, the routed repair now choosing the port budgets' reference pins on each extraction as sign-off does. `make record`'s first base sign-off judged every timing item as passing and failed slack on the stale pending row alone ("nothing fails under the pending row: remove the row"); it was stopped, the row removed, and the base's sign-off run again by hand on the same build with `--record`: **SIGNOFF PASS lobster_bin: 29 passed** (not applicable: frozen, rebuilt, levels, faults, record), setup +0.0559 ns at slow, hold +0.0286 ns at fast, DRC in 4,916 s, its 16 figures in `runs/signoff.csv` (`runs/r17_signoff_excerpt.txt`). `make record` exited with an error: the stopped base sign-off, the own floorplan check's utilization (48.8% against its band of 50 to 56%), and the ECO revision's sign-off, which the machine's out-of-memory killer ended after 25 groups had passed (slack 42 of 42, frozen 5 of 5, electrical 19 of 19 among them) while two `--release` runs ran beside it. ECO_STATUS_PLACEHOLDER The ECO's change check passes (24 of 64,426 other cells, no clock-tree cell, clock net or flip-flop changed) and so do its port registers (`vtx` 218.4 um from its north pin). The views of both revisions were built from R17 (`make views-base views-ports-base`, `make views-eco views-ports-eco`, each port within 1 ps of the project's constraints). RELEASE_PLACEHOLDER
 
-Release 1.0 against R14 and R16, the candidates for release 1.1 (neither released: R14's sign-off fails, R16's had not ended, above). The own figures come from `scripts/clock_report.tcl` with the final SPEF, `scripts/cell_kinds.tcl` and `scripts/clock_nets.tcl` on each final database, and the rest from the base sign-off (`runs/r14_release_1_1.rst` with `runs/r14_signoff_excerpt.txt`; `runs/r16_release_1_1.rst` with `runs/r16_signoff_partial.txt`, whose figures table was not written since the run was cut):
+Release 1.0 against R14 (a release 1.1 candidate whose sign-off failed) and R17 (release 1.1's base, SIGNOFF PASS, above). The own figures come from `scripts/clock_report.tcl` with the final SPEF, `scripts/cell_kinds.tcl` and `scripts/clock_nets.tcl` on each final database, and the rest from the base sign-off (`runs/r14_release_1_1.rst` with `runs/r14_signoff_excerpt.txt`; `runs/r17_release_1_1.rst` with `runs/r17_signoff_excerpt.txt` and the run's `report.json`). R16's figures, within a few cells and picoseconds of R17's, are in `runs/r16_release_1_1.rst`.
 
-| Figure | Release 1.0 (R9, R11) | R14 | R16 |
+| Figure | Release 1.0 (R9, R11) | R14 | R17 |
 |---|---|---|---|
-| `clk` registers at slow, insertion and spread (own clock report) | 3.528 to 4.894 ns, 1.365 ns | 1.982 to 2.317 ns, 0.335 ns | 1.985 to 2.328 ns, 0.343 ns |
-| `clk` registers at fast (own clock report) | not recorded | 0.967 to 1.175 ns, 0.208 ns | 0.976 to 1.207 ns, 0.231 ns |
+| `clk` registers at slow, insertion and spread (own clock report) | 3.528 to 4.894 ns, 1.365 ns | 1.982 to 2.317 ns, 0.335 ns | 1.985 to 2.329 ns, 0.343 ns |
+| `clk` registers at fast (own clock report) | not recorded | 0.967 to 1.175 ns, 0.208 ns | 0.976 to 1.205 ns, 0.229 ns |
+| `clk` insertion in the timing model at slow, earliest to latest pin | 3.51 to 4.95 ns | 1.85 to 2.37 ns | 1.79 to 2.38 ns |
 | Clock-tree cells | 6,570 | 5,073 | 5,054 |
-| Hold buffers | 3,172 | 495 (335 within 25 um of their load) | 404 (236 within 25 um of their load) |
-| Repair buffers | 12,366 | 12,619 | 10,164, and 2,423 other buffers (the `scan_en` tree's among them) |
-| Routed cells without fillers | 89,753 | 85,890 | 85,546 |
-| Cell and macro area, utilization | 3,406,310 um2, 51.2% | 3,209,275 um2, 48.3% | 3,244,355 um2, 48.8% |
-| Setup and hold slack in `func` (sign-off) | +0.0677 ns setup and +0.256 ns hold at slow, +0.052 ns hold at fast | +0.0253 ns setup and +0.230 ns hold at slow, +0.0415 ns hold at fast | -0.0202 ns setup (one endpoint) and +0.2331 ns hold at slow, +0.0281 ns hold at fast |
-| Setup in `shift` from `scan_en` (sign-off) | not timed | -19.311 ns at slow, -3.481 ns at typical, +5.575 ns at fast | +18.533 ns at slow, +20.535 ns at typical, +21.649 ns at fast |
-| Clock-pin slew at typical | 141.77 ps (limit 150 ps) | 118.85 ps | clocks check passed (16 of 16); figure not read |
-| Port skew | 0.309 ns | 0.211 ns | clocks check passed; figure not read |
-| Power, typical, workload | 140.4 mW, clock 76.8 mW (55%) | 99.2 mW, clock group 36.0 mW (36.3%) | power check passed (4 of 4); figure not read |
-| Static IR drop | 0.552% `VDD`, 0.408% `VSS` | 0.363% `VDD`, 0.348% `VSS` | 0.27% `VDD`, 0.27% `VSS` (ir check passed; its logs) |
-| Wire length | 8.31 m | 8.21 m, of which clock nets 635,764 um | 8.31 m (the routed repair's last route), of which clock nets 635,653 um |
-| Sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL lobster_bin (26 passed; slack, electrical, sdc failed) | no verdict: 26 groups passed, slack failed (one endpoint at -0.020 ns), DRC, goals and record not ended |
+| Hold buffers | 3,172 | 495 (335 within 25 um of their load) | 402 (234 within 25 um of their load) |
+| Repair buffers | 12,366 | 12,619 | 10,170, and 2,424 other buffers (the `scan_en` tree's 2,340 among them) |
+| Routed cells without fillers, macros counted | 89,753 | 85,890 | 85,554 |
+| Cell and macro area, utilization | 3,406,310 um2, 51.2% | 3,209,275 um2, 48.3% | 3,244,449 um2, 48.8% |
+| Setup and hold slack in `func` (sign-off) | +0.0677 ns setup and +0.256 ns hold at slow, +0.052 ns hold at fast | +0.0253 ns setup and +0.230 ns hold at slow, +0.0415 ns hold at fast | +0.0559 ns setup and +0.2332 ns hold at slow, +0.0287 ns hold at fast |
+| Setup in `shift` from `scan_en` (sign-off reports) | not timed | -19.311 ns at slow, -3.481 ns at typical, +5.575 ns at fast | +18.733 ns at slow, +20.649 ns at typical, +21.714 ns at fast |
+| Clock-pin slew at typical | 141.77 ps (limit 150 ps) | 118.85 ps | 125.29 ps (`u_lane0.oq_data[7]`) |
+| Port skew at slow | 0.309 ns | 0.211 ns | 0.174 ns (`clk`), 0.014 ns (`hclk`) |
+| Power, typical, workload | 140.4 mW, clock 76.8 mW (55%) | 99.2 mW, clock group 36.0 mW (36.3%) | 99.19 mW, clock group 35.96 mW (36.3%) |
+| Static IR drop | 0.552% `VDD`, 0.408% `VSS` | 0.363% `VDD`, 0.348% `VSS` | 0.268% `VDD`, 0.271% `VSS` |
+| Wire length | 8.31 m | 8.21 m, of which clock nets 635,764 um | 8.31 m, of which clock nets 635,660 um |
+| Sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL lobster_bin (26 passed; slack, electrical, sdc failed) | SIGNOFF PASS lobster_bin (29 passed); ECO_ROW_PLACEHOLDER |
 
 The targets below carry release 1.0's figures (R9 to R11), and R14's where the row says so.
 
@@ -129,28 +130,25 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
 
 ## Open items
 
-`signoff/pending` lists R16's one sign-off failure of the base so far; the items below are that, the project's own aims and what a probe showed.
+`signoff/pending` is empty: R17's base sign-off passes every check. The items below are what is still open, the project's own aims and what a probe showed.
 
-- Release 1.1's sign-off (R16, cut): setup in `func` at slow -0.020 ns on one endpoint (`mem_ready`
-  to `u_mem_port.mem_data[3]`), which the routed repair read at +0.025 ns: it kept the port
-  budget's reference pin chosen at its start (`u_lane1.oq_addr[26]`), 45 ps earlier on the
-  extraction than the pin that sign-off chooses (`u_lane3.entry[0].slots[2]`). The routed repair
-  now chooses the reference pins again on each extraction (a scratch session on R16's final
-  database with that SDC read -0.0202 ns, sign-off's figure); not yet through a full run. DRC and
-  goals of the base, the ECO revision's flow and sign-off, `--release` and the views of both
-  revisions had not ended when R16 was cut. R14's three
-  failures are gone in R16 (`scan_en` +18.533 ns in `shift`, electrical 19 of 19, sdc 23 of 23).
-- `make record` takes about 5 hours with the flow at 12 threads (R14: flow 2 h 18 min, base
-  sign-off 1 h 28 min at 4 threads, the ECO revision's flow and sign-off beside it). With
+- Release 1.1 in one run: R17's `make record` exited with an error (its first base sign-off met the
+  stale pending row, the ECO's sign-off was ended by the out-of-memory killer, the floorplan check's
+  utilization fails), so the verdicts above come from sign-off runs made by hand on R17's build.
+  ECO_OPEN_PLACEHOLDER
+- The machine's 47 GB holds two full sign-off runs at once but not three: a sign-off process holds
+  up to 9.4 GB while its DRC runs up to five KLayout processes of 1.5 to 4.7 GB each (R17).
+- `make record` takes about 5 hours with the flow at 14 threads (R17: flow 2 h 16 min, base
+  sign-off 1 h 23 min at 6 threads with the ECO revision's flow and sign-off beside it). With
   `THREADS=16` the two sign-offs together do not fit in the machine's 47 GB (R10).
-- Clock tree: release 1.1's register spread is 0.335 ns at slow (R14, aim about 0.4 ns; 1.0: 1.365
-  ns), but its insertion delay of 1.98 to 2.32 ns at slow misses the aim of about 2.0 ns, set by the
+- Clock tree: release 1.1's register spread is 0.343 ns at slow (R17, aim about 0.4 ns; 1.0: 1.365
+  ns), but its insertion delay of 1.985 to 2.329 ns at slow misses the aim of about 2.0 ns, set by the
   1,884 um from the `clk` pin to the top level and by the three builder levels under the
   88-register clock gates. The review's findings C1 (pin position), C3 (no balancing after
   routing), C5 (stage sizing without wire resistance) and C7 (root buffers larger than their
   loads) are open (`doc/design_review.rst`). The clock-pin slew at typical rose from R13's 93.3 ps to
-  118.85 ps in R14 and was not traced; it is within the 150 ps limit.
-- Utilization: R14 reads 48.3% and R16 48.8% (cells and macros over the core) against the specification's 53% and
+  118.85 ps in R14 and 125.29 ps in R17 and was not traced; it is within the 150 ps limit.
+- Utilization: R14 reads 48.3% and R16 and R17 48.8% (cells and macros over the core) against the specification's 53% and
   the own floorplan check's 50 to 56% band, since the designed tree and its few hold buffers took
   about 3,900 cells off R9's 89,753 and the outline is fixed by the specification. No change was
   made to the check or to the design to raise the figure.
@@ -159,7 +157,7 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
   pins (R9 worst 0.530 ns against 0.595 ns).
 - The tail's read data into the block SRAMs' bit mask (R6's worst path) is no longer among the worst
   paths (an own session on R10's database with the release run's slow parasitics: `rd_data` registers to `A_BM` +1.240 ns in lane 1, +0.462 ns at worst in lane 3; the worst `A_BM` pin of all, +0.147 ns in lane 2, starts at `u_lane2.append_older`); no register was added at the SRAM pins, and no review of such a change was made.
-- Placed timing: -0.757 ns at detailed placement (TNS -1.77 ns) against -0.36 ns in R14 (release 1.0:
+- Placed timing: -0.757 ns at detailed placement (TNS -1.77 ns) against -0.36 ns in R14 to R17 (release 1.0:
   -0.88 ns, R7's stages; R13 -1.191 ns).
 - Logic of `u_setup` stands on both sides of lane 0's block0 SRAM, and nets between the two parts
   route round the SRAM's east end (R8's worst path, 98.6 fF against 39.3 fF estimated). The routed
