@@ -201,3 +201,44 @@ The own checks that ``make record`` ran after its first base sign-off had stoppe
 the band of 50 to 56%), the port registers pass all four rules (``vtx`` 195.5 um from its west pin,
 160.6 um from the north core edge; ``mem`` 164.1 um; ``rnd`` 115.4 um), scan flush passes (4,454
 shift cycles) and the four-state reset check passes.
+
+ECO revision
+------------
+
+``make eco-signoff`` (from ``make record``, ``FLOW_THREADS=6``) ran ``eco/eco.tcl`` of 7bca119 on
+R17's base from 15:31 to 15:57, then the flow's report and GDS steps (8 min 31 s). On the base's
+extraction, with the ECO revision's SDC read again on it, the ECO's timing read +0.042 ns setup and
++0.029 ns hold (the vertex inputs +0.92 ns against 3.6 ns before the pins moved, +0.97 ns after).
+Its repair::
+
+    [INFO FLW-0969] design-rule repair on 70 vertex pin nets, 80300 other nets held
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    [INFO FLW-0962] 1 new or resized cells legalised with 1 neighbours free, 84321 cells locked
+    [INFO FLW-0963] 72 nets routed again
+
++0.042 ns setup and +0.043 ns hold after it on the estimate (vertex inputs +0.87 ns); detailed
+routing ended with 0 violations, one antenna round repaired 20 nets, and the next found none.
+
+Own checks from ``make eco-signoff``: ``make check-eco`` PASS (24 of 64,426 other cells added, no
+clock-tree cell, clock net or flip-flop changed, 1 clock net rerouted in part by up to +3.95 um, the
+70 ``vtx_*`` pins moved and no other pin); ``make check-eco-bad`` fails the moved flip-flop as it
+must; the floorplan check with the vertex pins north passes 6 of 7 and fails utilization (48.8%);
+the port registers pass (``vtx`` 218.4 um from its north pin, 160.6 um from the north core edge).
+
+The ECO's sign-off from ``make record`` (``-j 6 --record``, from 16:06) passed 25 groups (lock,
+design, size, structure, placement, antenna, bench, grid, equiv, crossings, macros, coverage,
+parasitics, electrical 19 of 19, slack 42 of 42, corners, frozen 5 of 5, power, exceptions, clocks
+16 of 16, constrained 19 of 19, sdc 23 of 23, routing) and was then ended by the machine's
+out-of-memory killer (``Killed`` in ``make record``'s output) during its DRC, while the base's
+``--record`` run and both ``--release`` runs ran beside it. Its timing reports, read before it was
+ended: ``func`` setup +0.0420 ns at slow (``rnd_ready`` to ``u_list_ctrl.rnd_head[9]``), +0.9327 ns
+typical, +1.4359 ns fast; hold +0.2332 ns slow, +0.0428 ns fast. The lane 2 paths of R16's ECO
+are not among its misses. The killed run's DRC processes were left running without their parent
+and were stopped by hand, with the ECO's ``--release`` run (26 groups passed, stopped at 17:17,
+since its record check would compare with the release 1.0 row of ``runs/signoff.csv``). The ECO's
+sign-off was started again by hand at 17:17: ``signoff run signoff/lobster_bin_eco.toml -j 6 --out
+build/signoff/eco --record``, beside the base's ``--release`` run.
+
+``make record`` therefore exited with an error (``Makefile:110: record``).
