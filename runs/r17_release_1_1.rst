@@ -227,7 +227,7 @@ clock-tree cell, clock net or flip-flop changed, 1 clock net rerouted in part by
 must; the floorplan check with the vertex pins north passes 6 of 7 and fails utilization (48.8%);
 the port registers pass (``vtx`` 218.4 um from its north pin, 160.6 um from the north core edge).
 
-The ECO's sign-off from ``make record`` (``-j 6 --record``, from 16:06) passed 25 groups (lock,
+The ECO's sign-off from ``make record`` (``-j 6 --record``, from 16:06) passed 23 groups (lock,
 design, size, structure, placement, antenna, bench, grid, equiv, crossings, macros, coverage,
 parasitics, electrical 19 of 19, slack 42 of 42, corners, frozen 5 of 5, power, exceptions, clocks
 16 of 16, constrained 19 of 19, sdc 23 of 23, routing) and was then ended by the machine's
@@ -236,7 +236,7 @@ out-of-memory killer (``Killed`` in ``make record``'s output) during its DRC, wh
 ended: ``func`` setup +0.0420 ns at slow (``rnd_ready`` to ``u_list_ctrl.rnd_head[9]``), +0.9327 ns
 typical, +1.4359 ns fast; hold +0.2332 ns slow, +0.0428 ns fast. The lane 2 paths of R16's ECO
 are not among its misses. The killed run's DRC processes were left running without their parent
-and were stopped by hand, with the ECO's ``--release`` run (26 groups passed, stopped at 17:17,
+and were stopped by hand, with the ECO's ``--release`` run (22 groups passed, stopped at 17:17,
 since its record check would compare with the release 1.0 row of ``runs/signoff.csv``). The ECO's
 sign-off was started again by hand at 17:17: ``signoff run signoff/lobster_bin_eco.toml -j 6 --out
 build/signoff/eco --record``, beside the base's ``--release`` run.
