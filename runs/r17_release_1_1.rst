@@ -231,13 +231,21 @@ The ECO's sign-off from ``make record`` (``-j 6 --record``, from 16:06) passed 2
 design, size, structure, placement, antenna, bench, grid, equiv, crossings, macros, coverage,
 parasitics, electrical 19 of 19, slack 42 of 42, corners, frozen 5 of 5, power, exceptions, clocks
 16 of 16, constrained 19 of 19, sdc 23 of 23, routing) and was then ended by the machine's
-out-of-memory killer (``Killed`` in ``make record``'s output) during its DRC, while the base's
-``--record`` run and both ``--release`` runs ran beside it. Its timing reports, read before it was
-ended: ``func`` setup +0.0420 ns at slow (``rnd_ready`` to ``u_list_ctrl.rnd_head[9]``), +0.9327 ns
-typical, +1.4359 ns fast; hold +0.2332 ns slow, +0.0428 ns fast. The lane 2 paths of R16's ECO
-are not among its misses. The killed run's DRC processes were left running without their parent
-and were stopped by hand, with the ECO's ``--release`` run (22 groups passed, stopped at 17:17,
-since its record check would compare with the release 1.0 row of ``runs/signoff.csv``). The ECO's
+out-of-memory killer during its DRC (the kernel's log: ``Out of memory: Killed process 29890
+(python3)``, 9.55 GB resident, at 16:21:51; ``Killed`` in ``make record``'s output, which ended at
+16:22). Beside it ran the base's ``--record`` run in its DRC, ``make views-eco`` (started at 16:15)
+and probably the KLayout DRC process of the base's ``--release`` run stopped at 16:09 with
+SIGTERM, which a KLayout process does not end on (seen at 17:17, below); it was not looked for
+at the time. Its timing reports, read before it was ended:
+``func`` setup +0.0420 ns at slow (``rnd_ready`` to ``u_list_ctrl.rnd_head[9]``), +0.9327 ns
+typical, +1.4359 ns fast; hold +0.2332 ns slow, +0.0428 ns fast. The lane 2 paths of R16's ECO are
+not among its misses.
+
+The ECO's ``--release`` run started at 17:02 had passed 22 groups when it was stopped at 17:17,
+since its record check would compare with the release 1.0 row of ``runs/signoff.csv`` and its
+memory was needed. Four KLayout processes were then found without a parent, two of the killed ECO
+sign-off and two of that ``--release`` run (1.5 to 4.7 GB each); SIGTERM left them running, and
+they were ended with SIGKILL. The ECO's
 sign-off was started again by hand at 17:17: ``signoff run signoff/lobster_bin_eco.toml -j 6 --out
 build/signoff/eco --record``, beside the base's ``--release`` run.
 
