@@ -261,3 +261,7 @@ build, 17:02 to 17:27, beside the ECO's sign-off::
     figures: bench_cycles_per_triangle=3 bench_vertex_to_block_cycles=6 bench_offscreen_vertex_to_block_cycles=1 synth_cells=1.3356e+05 die_area_um2=6.8757e+06 core_area_um2=6.6508e+06 cell_area_um2=1.7412e+06 wire_length_um=8.3074e+06 power_mw=99.185 period_ns=7.25 setup_slack_ns=0.055895 hold_slack_ns=0.028627 timed_endpoints=87133 exceptions=8 excepted_endpoints=19051 max_delays_ns=7.25
     SIGNOFF PASS lobster_bin: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+
+Its DRC took 1,376 s against the ``--record`` run's 4,916 s; its note reads "the kit's extra rules
+were not run: this is a release of over 10,000 cells", which the ``--record`` run ran and passed.
+Both leave density unchecked and the SRAM macros as black boxes (their notes).
