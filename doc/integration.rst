@@ -349,9 +349,10 @@ State of the views
 ------------------
 
 The views of release 1.0 (R9's databases, rebuilt in R11) describe a design
-signed off by both revisions' sign-off. The views of release 1.1 are R14's
-base revision's, whose sign-off failed (the README gives the failures); its
-``shift`` SDC was written from constraints that R14 ran with, which bound
-``scan_en`` towards ``hclk`` by a 40 ns ``set_max_delay`` in place of the
-present constraints' input delay on ``hclk`` and synchronous timing of the
-two clocks in the ``shift`` mode.
+signed off by both revisions' sign-off. The views of release 1.1 are R17's,
+built by ``make views-base views-ports-base`` and ``make views-eco
+views-ports-eco`` from R17's two final databases (``runs/r17_release_1_1.rst``);
+each port's setup and hold slack under each view's ``func`` SDC lies within
+1 ps of the project's constraints at slow and fast. R17's base revision is
+signed off (SIGNOFF PASS, also in its release run); the ECO revision's state
+is in the README.
