@@ -265,3 +265,24 @@ build, 17:02 to 17:27, beside the ECO's sign-off::
 Its DRC took 1,376 s against the ``--record`` run's 4,916 s; its note reads "the kit's extra rules
 were not run: this is a release of over 10,000 cells", which the ``--record`` run ran and passed.
 Both leave density unchecked and the SRAM macros as black boxes (their notes).
+
+ECO release runs
+----------------
+
+``signoff run signoff/lobster_bin_eco.toml --release -j 6 --out build/signoff/release_eco`` on
+R17's build, 17:28 to 17:59, beside the ECO's ``--record`` run, before that run had written the
+ECO's figures::
+
+    FAIL  record       14 of 18 items passed, 0 s
+            fail cell_area_um2: 1.7414e+06, recorded as 1.9033e+06 (within 3.81e+04)
+            fail excepted_endpoints: 19051, recorded as 3184 (within 0.02)
+            fail power_mw: 99.188, recorded as 140.44 (within 2.81)
+            fail timed_endpoints: 87133, recorded as 69237 (within 1.38e+03)
+    figures: bench_cycles_per_triangle=3 bench_vertex_to_block_cycles=6 bench_offscreen_vertex_to_block_cycles=1 synth_cells=1.3356e+05 die_area_um2=6.8757e+06 core_area_um2=6.6508e+06 cell_area_um2=1.7414e+06 wire_length_um=8.3142e+06 power_mw=99.188 period_ns=7.25 setup_slack_ns=0.04197 hold_slack_ns=0.042794 timed_endpoints=87133 exceptions=8 excepted_endpoints=19051 max_delays_ns=7.25
+    SIGNOFF FAIL lobster_bin_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every other group passed (DRC without the kit's extra rules, as in the base's release run); the
+record row it compared with is release 1.0's. The groups that make the recorded figures (bench,
+size, placement, routing, power, slack, constrained, exceptions) were then run with ``--only ...
+--record`` into ``build/signoff/eco_figures`` to renew the ECO row of ``runs/signoff.csv`` on
+R17's build, and the release run started again after it.
