@@ -286,3 +286,11 @@ record row it compared with is release 1.0's. The groups that make the recorded 
 size, placement, routing, power, slack, constrained, exceptions) were then run with ``--only ...
 --record`` into ``build/signoff/eco_figures`` to renew the ECO row of ``runs/signoff.csv`` on
 R17's build, and the release run started again after it.
+
+``signoff run signoff/lobster_bin_eco.toml --only bench,size,placement,routing,power,slack,constrained,exceptions --record -j 6 --out build/signoff/eco_figures``,
+17:59 to 18:09, passed those 8 groups and wrote the ECO's 16 figures::
+
+    figures: bench_cycles_per_triangle=3 bench_vertex_to_block_cycles=6 bench_offscreen_vertex_to_block_cycles=1 synth_cells=1.3356e+05 die_area_um2=6.8757e+06 core_area_um2=6.6508e+06 cell_area_um2=1.7414e+06 wire_length_um=8.3142e+06 power_mw=99.188 period_ns=7.25 setup_slack_ns=0.04197 hold_slack_ns=0.042794 timed_endpoints=87133 exceptions=8 excepted_endpoints=19051 max_delays_ns=7.25
+    SIGNOFF PARTIAL lobster_bin_eco (not signed off): 8 passed; not applicable: record; not run: ...
+
+The ECO's release run was started again at 18:09.
