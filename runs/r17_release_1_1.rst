@@ -294,3 +294,14 @@ R17's build, and the release run started again after it.
     SIGNOFF PARTIAL lobster_bin_eco (not signed off): 8 passed; not applicable: record; not run: ...
 
 The ECO's release run was started again at 18:09.
+
+The second ECO release run, 18:09 to 18:39, beside the ECO's ``--record`` run::
+
+    PASS  slack        42 of 42 items passed, 351 s
+    PASS  frozen       5 of 5 items passed, 491 s
+    PASS  lvs          11 of 11 items passed, 1241 s
+    PASS  drc          3 of 3 items passed, 1263 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lobster_bin_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its DRC, as the base's release run's, left out the kit's extra rules (its note).
