@@ -110,11 +110,13 @@ The test command, run by CI, is `make -j 3 ci`: the lock, design, bench, coverag
 
 After netlist freeze the top level moves the geometry engine, which puts the vertex bus on the north edge and tightens two budgets: the vertex input to 3.6 ns and the renderer handoff to 4.0 ns. The ECO revision `lobster_bin_eco` is a script on the routed base. It moves the 70 `vtx_*` pins to the north edge above the northwest strip, in bus order from the west on Metal2 at the pitch of the other north pins (x 30.24 to 96.48 um), clear of the AHB-Lite, interrupt, scan, clock and reset pins. The outline, every other pin, the clock tree and every flip-flop stay where the base put them, and the vertex registers already stand within reach of the north edge.
 
-`make eco` starts from the base's `6_final.odb`, which `make flow-finish` builds from the frozen RTL and scripts, and runs `eco/eco.tcl` with the constraints of `constraints/lobster_bin_eco.sdc` (the base constraints with the two budgets replaced). The script extracts the base layout as sign-off does, moves the pins, repairs slew, capacitance, setup and hold with flip-flops, macros and the clock tree held, legalises new and resized cells among locked ones, and routes again only the nets whose pins changed or moved, repeating antenna repair and detailed routing until the antenna rules hold. It writes the flow variant `eco` beside `base` and finishes it with the flow's own report and GDS steps, so that `eco/6_final.odb`, `6_final.v`, `6_final.spef` and `6_final.gds` stand as the base's do.
+`make eco` starts from the base's `6_final.odb`, which `make flow-finish` builds from the frozen RTL and scripts, and runs `eco/eco.tcl` with the constraints of `constraints/lobster_bin_eco.sdc` (the base constraints with the two budgets replaced). The script extracts the base layout as sign-off does, moves the pins, repairs slew and capacitance on the vertex pins' nets alone (every other signal net is held as the base's routed repair left it) and setup and hold with flip-flops, macros and the clock tree held, legalises new and resized cells among locked ones, and routes again only the nets whose pins changed or moved, repeating antenna repair and detailed routing until the antenna rules hold. It writes the flow variant `eco` beside `base` and finishes it with the flow's own report and GDS steps, so that `eco/6_final.odb`, `6_final.v`, `6_final.spef` and `6_final.gds` stand as the base's do.
 
 `scripts/check_eco.tcl` compares the ECO's database with the base's. It fails on any clock-tree cell, clock net or flip-flop added, removed, resized or moved, on a clock net whose pins changed, on a moved pin other than `vtx_*`, on a changed outline, and when more than 5% of the other cells are added, removed, resized or moved. The detailed router reworks short pieces of some untouched clock nets where it repairs spacing beside a rerouted net. The check reports how many and their change of length, and does not count them as a change of the tree, since their driver and sinks stay. `make check-eco-bad` moves one flip-flop in a copy (`tests/cases/eco_bad.tcl`) and expects the check to fail. The sign-off configuration `signoff/lobster_bin_eco.toml` has the ECO's locked limits, the base's modes, crossings and exceptions, and a `[frozen]` table that holds the logic, the clock tree, the outline and the pins to the base's final database, with the vertex pins excepted. Its equivalence check proves the ECO's netlist against the frozen RTL.
 
-The ECO ran on R9's final database (`make eco FLOW_THREADS=8` at commit a096f8d, 04:20 to 05:13 including three antenna rounds, 22, 3 and 2 nets, then none). At its start, on the base's layout with the ECO revision's SDC, the vertex inputs had +0.84 ns against 3.6 ns, `vtx_ready` +2.08 ns, the handoff outputs +1.13 ns against 4.0 ns, and `rnd_ready` into `u_list_ctrl.rnd_tile[0]` -0.11 ns; with the vertex pins on the north edge the vertex inputs had +0.88 ns. Its repair resized two cells and left +0.033 ns setup and +0.052 ns hold by its estimate (vertex inputs +0.76 ns, handoff outputs +1.13 ns). An extraction of the ECO's final database in an own session (the flow's extraction script, capacitance scaled as sign-off scales it, the ECO's SDC) read +0.0328 ns setup and +0.0522 ns hold with no slew, capacitance or fanout violation. The second `repair_design` of the ECO stopped at RSZ-0074 on a net whose global route reached 1 of its 8 pins; the script reports that and goes on, and nothing stood over a limit after it. The ECO's sign-off (`signoff run signoff/lobster_bin_eco.toml -j 6 --out build/signoff/eco --record`) gave SIGNOFF PASS lobster_bin_eco: 30 passed (not applicable: rebuilt, levels, faults, record; DRC in 5,290 s): lock, design, size, structure, placement, bench, antenna (0 nets), grid, crossings, coverage, equivalence, parasitics, electrical (19 of 19), macros, slack (42 of 42: setup +0.0677 ns slow and +1.422 ns fast, hold +0.2555 ns slow and +0.0522 ns fast), corners, frozen (5 of 5), exceptions, constraints, clocks, SDC, power, routing, IR drop, gate simulation, LVS, mutants, RTL, DRC and goals. The excerpt of R11's ECO sign-off, which carries the same figures, is `runs/r11_eco_signoff_excerpt.txt`.
+On R17's base (`runs/r17_release_1_1.rst`, `make eco` from `make record` at `FLOW_THREADS=6`, 15:31 to 15:57 with one antenna round) the repair held 80,300 nets, found no setup violation and put in one hold buffer, 72 nets were routed again, and the ECO's timing read +0.042 ns setup and +0.043 ns hold on its estimate (vertex inputs +0.87 ns against 3.6 ns). `make check-eco` passes (24 of 64,426 other cells added, no clock-tree cell, clock net or flip-flop changed, one clock net rerouted in part by up to +3.95 um), `make check-eco-bad` fails as it must, the port registers pass (`vtx` 218.4 um from its north pin), and the floorplan check fails utilization alone (48.8%). Its release run gave SIGNOFF PASS lobster_bin_eco: 31 passed. On R16's base a repair of the whole design had buffered a net outside the ECO and cost lane 2 0.365 ns at sign-off (`runs/r16_release_1_1.rst`).
+
+Release 1.0's ECO ran on R9's final database (`make eco FLOW_THREADS=8` at commit a096f8d, 04:20 to 05:13 including three antenna rounds, 22, 3 and 2 nets, then none). At its start, on the base's layout with the ECO revision's SDC, the vertex inputs had +0.84 ns against 3.6 ns, `vtx_ready` +2.08 ns, the handoff outputs +1.13 ns against 4.0 ns, and `rnd_ready` into `u_list_ctrl.rnd_tile[0]` -0.11 ns; with the vertex pins on the north edge the vertex inputs had +0.88 ns. Its repair resized two cells and left +0.033 ns setup and +0.052 ns hold by its estimate (vertex inputs +0.76 ns, handoff outputs +1.13 ns). An extraction of the ECO's final database in an own session (the flow's extraction script, capacitance scaled as sign-off scales it, the ECO's SDC) read +0.0328 ns setup and +0.0522 ns hold with no slew, capacitance or fanout violation. The second `repair_design` of the ECO stopped at RSZ-0074 on a net whose global route reached 1 of its 8 pins; the script reports that and goes on, and nothing stood over a limit after it. The ECO's sign-off (`signoff run signoff/lobster_bin_eco.toml -j 6 --out build/signoff/eco --record`) gave SIGNOFF PASS lobster_bin_eco: 30 passed (not applicable: rebuilt, levels, faults, record; DRC in 5,290 s): lock, design, size, structure, placement, bench, antenna (0 nets), grid, crossings, coverage, equivalence, parasitics, electrical (19 of 19), macros, slack (42 of 42: setup +0.0677 ns slow and +1.422 ns fast, hold +0.2555 ns slow and +0.0522 ns fast), corners, frozen (5 of 5), exceptions, constraints, clocks, SDC, power, routing, IR drop, gate simulation, LVS, mutants, RTL, DRC and goals. The excerpt of R11's ECO sign-off, which carries the same figures, is `runs/r11_eco_signoff_excerpt.txt`.
 
 | Figure (R9 ECO, `scripts/check_eco.tcl`) | Value |
 |---|---|
@@ -124,7 +126,7 @@ The ECO ran on R9's final database (`make eco FLOW_THREADS=8` at commit a096f8d,
 | Clock nets reworked in part by the router | 3, +0.00 to +2.25 um |
 | Pins moved | the 70 `vtx_*` pins only, outline unchanged |
 
-Own checks of the ECO database: `check-eco` PASS, `check-eco-bad` fails as it must ("FAIL: flip-flops: 1 moved"), the floorplan check with the vertex pins on the north edge passes 7 of 7 (51.2%). The port-register check fails one rule: `vtx_list[1]`'s two registers stand 310.8 um from their moved pin against its 300 um (the rule for the north core edge passes at 224.9 um). The ECO may not move registers, and sign-off's vertex budget of 3.6 ns is met with +0.76 ns, so the miss stands as an open item of the own check.
+Own checks of release 1.0's ECO database: `check-eco` PASS, `check-eco-bad` fails as it must ("FAIL: flip-flops: 1 moved"), the floorplan check with the vertex pins on the north edge passes 7 of 7 (51.2%). The port-register check fails one rule: `vtx_list[1]`'s two registers stand 310.8 um from their moved pin against its 300 um (the rule for the north core edge passes at 224.9 um). The ECO may not move registers, and sign-off's vertex budget of 3.6 ns is met with +0.76 ns, so the miss stands as an open item of the own check.
 
 Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no verdict) and on R8's base (`signoff run signoff/lobster_bin_eco.toml -j 4`: SIGNOFF FAIL, 27 groups passed; DRC, LVS, IR drop, clocks, frozen and equivalence passed; it failed on R8's capacitance pin, on two pending rows under which nothing failed, and on the record group, since no ECO row was recorded yet).
 
