@@ -37,14 +37,14 @@ The targets below carry release 1.0's figures (R9 to R11), and R14's where the r
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 7.25 ns | slack >= 0 | +0.0677 ns routed (`u_walker.sent_last[1]` to `u_walker.walk_pending[1]`); +0.958 ns typical, +1.422 ns fast; R8 -0.2235 ns | R9 to R11 sign-off |
+| Setup at the slow corner, 7.25 ns | slack >= 0 | +0.0677 ns routed (`u_walker.sent_last[1]` to `u_walker.walk_pending[1]`); +0.958 ns typical, +1.422 ns fast; R8 -0.2235 ns; R17 +0.0559 ns (base, `mem_ready` to `u_mem_port.mem_data[127]`) and +0.0420 ns (ECO, `rnd_ready` to `u_list_ctrl.rnd_head[9]`) | R9 to R11 sign-off; R17 sign-off |
 | Placed timing | slack >= -0.36 ns (5% of the period) | -0.88 ns at detailed placement, -2.87 ns at global placement (R7's stages) | R7 flow reports |
 | Hold, fast and slow corners | slack >= 0 | met in both modes at every corner (+0.052 ns fast, +0.256 ns slow) | R9 to R11 sign-off |
 | Clock-pin slew at typical | at most 150 ps | 141.77 ps (`u_lane2.block0_address[6]`) | R9 to R11 sign-off |
 | Port skew | at most 0.5 ns | 0.309 ns at slow (`u_list_ctrl.rnd_tile[2]`) | R9 to R11 sign-off |
 | Register clock spread at slow (own aim) | about 0.4 ns | 3.528 to 4.894 ns, 1.365 ns | R9, `scripts/clock_report.tcl` |
 | SRAM input slew | at most 0.595 ns at slow | met, worst 0.530 ns (`u_lane3.u_block2` `A_DIN[4]`); R7 38 pins over | R9 to R11 sign-off |
-| Capacitance | each pin's Liberty limit (300 fF for the 1x cells) | met, worst 288.7 fF; R14 one pin at 300.8 fF; R16 met (electrical 19 of 19) | R9 to R11 sign-off; R14, R16 sign-off |
+| Capacitance | each pin's Liberty limit (300 fF for the 1x cells) | met, worst 288.7 fF; R14 one pin at 300.8 fF; R16 and R17 met (electrical 19 of 19) | R9 to R11 sign-off; R14, R16, R17 sign-off |
 | Antenna | kit rules | 0 nets | R9 to R11 sign-off |
 | Recovery and removal of the resets | slack >= 0 | recovery +2.392 ns slow; removal +0.636 ns slow, +0.191 ns fast | R9 to R11 sign-off |
 | Throughput within strips | at most 3.0 cycles per triangle | 3.000 (from the sixth triangle, in strips on tiles that no earlier strip of the list has written; up to 3.098 over partly overlapping strips, below) | bench `test=workload`, R14's sign-off |
