@@ -354,5 +354,5 @@ built by ``make views-base views-ports-base`` and ``make views-eco
 views-ports-eco`` from R17's two final databases (``runs/r17_release_1_1.rst``);
 each port's setup and hold slack under each view's ``func`` SDC lies within
 1 ps of the project's constraints at slow and fast. R17's base revision is
-signed off (SIGNOFF PASS, also in its release run); the ECO revision's state
-is in the README.
+and its ECO revision are signed off (SIGNOFF PASS of each in a ``--record``
+and a ``--release`` run on R17's build).

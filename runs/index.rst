@@ -550,7 +550,8 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - b6e9c5a
      - clean checkout of 376a7ce: ``make record FLOW_THREADS=14 THREADS=12`` (the clone moved to
        7bca119 and a35e851 before the ECO's flow and sign-off); base sign-off run again by hand after
-       the stale pending row, SIGNOFF PASS lobster_bin (29 passed); ECO revision: see the record
+       the stale pending row, SIGNOFF PASS lobster_bin (29 passed) and lobster_bin_eco (30 passed),
+       both also in their release runs
      - -0.757 at detailed placement, +0.056 extracted after the routed repair, +0.0559 at sign-off
        (slow)
      - -1.77 at detailed placement

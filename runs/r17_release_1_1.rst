@@ -305,3 +305,24 @@ The second ECO release run, 18:09 to 18:39, beside the ECO's ``--record`` run::
     SIGNOFF PASS lobster_bin_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Its DRC, as the base's release run's, left out the kit's extra rules (its note).
+
+The ECO's sign-off run again by hand (``-j 6 --out build/signoff/eco --record``, 17:17 to 18:42,
+beside the release runs) ended::
+
+    PASS  drc          3 of 3 items passed, 5097 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_triangle=3 bench_vertex_to_block_cycles=6 bench_offscreen_vertex_to_block_cycles=1 synth_cells=1.3356e+05 die_area_um2=6.8757e+06 core_area_um2=6.6508e+06 cell_area_um2=1.7414e+06 wire_length_um=8.3142e+06 power_mw=99.188 period_ns=7.25 setup_slack_ns=0.04197 hold_slack_ns=0.042794 timed_endpoints=87133 exceptions=8 excepted_endpoints=19051 max_delays_ns=7.25
+    SIGNOFF PASS lobster_bin_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its DRC ran the kit's extra rules. The figures it wrote equal those of the ``--only`` run, so
+``runs/signoff.csv`` did not change. Excerpt: ``runs/r17_eco_signoff_excerpt.txt``.
+
+Summary
+-------
+
+On R17's build both revisions pass sign-off, each in a ``--record`` run and a ``--release`` run:
+SIGNOFF PASS lobster_bin (29 passed, and 30 in its release run) and SIGNOFF PASS lobster_bin_eco
+(30 passed, and 31 in its release run). ``make record`` itself exited with an error, for the
+reasons above, and the own floorplan check fails utilization (48.8%) in both revisions; every other
+own check passes.

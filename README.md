@@ -10,7 +10,7 @@ The congestion map at global route is `doc/images/congestion_r16.png` for R16 (R
 
 **Status: release 1.0 is signed off at commit 027e272, run R11.** One `make record` from a clean checkout of 027e272 with an empty build folder, at its default `THREADS=8` (`runs/r11_make_record.rst`), rebuilt both revisions to GDS and gave **SIGNOFF PASS lobster_bin: 29 passed** and **SIGNOFF PASS lobster_bin_eco: 30 passed**, with both records leaving `runs/signoff.csv` unchanged. Every own check of the base passed, and so did the ECO's change check; the ECO database's port-register check missed (310.8 um against 300 um). The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R11's databases are R9's byte for byte, so the figures of release 1.0 below, measured on R9, are R11's. Release 1.0's RTL is frozen at commit 58ddc1f, and 1.0 remains buildable from 027e272. Release 1.0 did not time `scan_en` in the shift mode, gave `hresetn` the 2.9 ns default budget, and has the two design bugs below.
 
-**Release 1.1: both revisions pass sign-off on R17 (SIGNOFF PASS in their release runs), though not from one `make record`.** Its RTL is **frozen at commit b6e9c5a**, which mends two bugs of 1.0's RTL: an off-screen completing vertex could wait far more than 12 cycles for its first append behind a full output queue (the parser now waits for an output-queue entry to spare in every lane), and after `hresetn` alone a core reset applied the registers written since instead of the defaults. Its constraints time `scan_en` in the `shift` mode with the 16 ns test budget against both clocks, which are taken as one 40 ns shift clock in that mode, and `hresetn` with the AHB-Lite budget of 7.6 ns. Its clock tree is designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 273 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters, every clock net over a fanout of 8 is split by place, and the taps are balanced by delay buffers; `scan_en` gets a tree of its own grouped by place (`flow/scan_enable_tree.tcl`). No ECO or metal-change patch was written for these repairs: the base was laid out again. **R17** (`runs/r17_release_1_1.rst`) is `make record FLOW_THREADS=14 THREADS=12` from a clean checkout of 376a7ce with an empty build folder, started at 13:15 on 26 December; the clone was moved to 7bca119 (the ECO's design-rule repair held to the vertex pins' nets) and a35e851 (the setup row of `signoff/pending` removed) before the stages that read them. The flow ended at 15:31 with +0.056 ns setup and +0.029 ns hold on its own extraction, the routed repair now choosing the port budgets' reference pins on each extraction as sign-off does. `make record`'s first base sign-off judged every timing item as passing and failed slack on the stale pending row alone ("nothing fails under the pending row: remove the row"); it was stopped, the row removed, and the base's sign-off run again by hand on the same build with `--record`: **SIGNOFF PASS lobster_bin: 29 passed** (not applicable: frozen, rebuilt, levels, faults, record), setup +0.0559 ns at slow, hold +0.0286 ns at fast, DRC in 4,916 s, its 16 figures in `runs/signoff.csv` (`runs/r17_signoff_excerpt.txt`). `make record` exited with an error: the stopped base sign-off, the own floorplan check's utilization (48.8% against its band of 50 to 56%), and the ECO revision's sign-off, which the machine's out-of-memory killer ended at 16:21 after 23 groups had passed (slack 42 of 42, frozen 5 of 5, electrical 19 of 19 among them), with the base's sign-off and a views build beside it (and probably a KLayout process that a stopped `--release` run had left). On R17's build the ECO revision's release run (`signoff run signoff/lobster_bin_eco.toml --release -j 6`, 18:09 to 18:39) gave **SIGNOFF PASS lobster_bin_eco: 31 passed** (not applicable: rebuilt, levels, faults; record 18 of 18, frozen 5 of 5, setup +0.0420 ns at slow, hold +0.0428 ns at fast), after its figures were recorded by `--only bench,size,placement,routing,power,slack,constrained,exceptions --record` (a first release run had failed its record check alone against release 1.0's row). Both release runs' DRC leaves out the kit's extra rules, which the base's `--record` run ran and passed; the ECO's full `--record` run, which runs them, was in its DRC when this was written (28 groups passed). The ECO's change check passes (24 of 64,426 other cells, no clock-tree cell, clock net or flip-flop changed) and so do its port registers (`vtx` 218.4 um from its north pin). The views of both revisions were built from R17 (`make views-base views-ports-base`, `make views-eco views-ports-eco`, each port within 1 ps of the project's constraints). The release run of the base on that build (`signoff run signoff/lobster_bin.toml --release -j 6`, 17:02 to 17:27) gave **SIGNOFF PASS lobster_bin: 30 passed** (not applicable: frozen, rebuilt, levels, faults; record 18 of 18 within 2% of `runs/signoff.csv`).
+**Release 1.1: both revisions pass sign-off on R17 (SIGNOFF PASS in their `--record` and `--release` runs), though not from one `make record`.** Its RTL is **frozen at commit b6e9c5a**, which mends two bugs of 1.0's RTL: an off-screen completing vertex could wait far more than 12 cycles for its first append behind a full output queue (the parser now waits for an output-queue entry to spare in every lane), and after `hresetn` alone a core reset applied the registers written since instead of the defaults. Its constraints time `scan_en` in the `shift` mode with the 16 ns test budget against both clocks, which are taken as one 40 ns shift clock in that mode, and `hresetn` with the AHB-Lite budget of 7.6 ns. Its clock tree is designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 273 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters, every clock net over a fanout of 8 is split by place, and the taps are balanced by delay buffers; `scan_en` gets a tree of its own grouped by place (`flow/scan_enable_tree.tcl`). No ECO or metal-change patch was written for these repairs: the base was laid out again. **R17** (`runs/r17_release_1_1.rst`) is `make record FLOW_THREADS=14 THREADS=12` from a clean checkout of 376a7ce with an empty build folder, started at 13:15 on 26 December; the clone was moved to 7bca119 (the ECO's design-rule repair held to the vertex pins' nets) and a35e851 (the setup row of `signoff/pending` removed) before the stages that read them. The flow ended at 15:31 with +0.056 ns setup and +0.029 ns hold on its own extraction, the routed repair now choosing the port budgets' reference pins on each extraction as sign-off does. `make record`'s first base sign-off judged every timing item as passing and failed slack on the stale pending row alone ("nothing fails under the pending row: remove the row"); it was stopped, the row removed, and the base's sign-off run again by hand on the same build with `--record`: **SIGNOFF PASS lobster_bin: 29 passed** (not applicable: frozen, rebuilt, levels, faults, record), setup +0.0559 ns at slow, hold +0.0286 ns at fast, DRC in 4,916 s, its 16 figures in `runs/signoff.csv` (`runs/r17_signoff_excerpt.txt`). `make record` exited with an error: the stopped base sign-off, the own floorplan check's utilization (48.8% against its band of 50 to 56%), and the ECO revision's sign-off, which the machine's out-of-memory killer ended at 16:21 after 23 groups had passed (slack 42 of 42, frozen 5 of 5, electrical 19 of 19 among them), with the base's sign-off and a views build beside it (and probably a KLayout process that a stopped `--release` run had left). On R17's build the ECO revision's release run (`signoff run signoff/lobster_bin_eco.toml --release -j 6`, 18:09 to 18:39) gave **SIGNOFF PASS lobster_bin_eco: 31 passed** (not applicable: rebuilt, levels, faults; record 18 of 18, frozen 5 of 5, setup +0.0420 ns at slow, hold +0.0428 ns at fast), after its figures were recorded by `--only bench,size,placement,routing,power,slack,constrained,exceptions --record` (a first release run had failed its record check alone against release 1.0's row). Both release runs' DRC leaves out the kit's extra rules, which the base's `--record` run ran and passed; the ECO's full `--record` run, which runs them (17:17 to 18:42), gave **SIGNOFF PASS lobster_bin_eco: 30 passed** with the same figures (`runs/r17_eco_signoff_excerpt.txt`). The ECO's change check passes (24 of 64,426 other cells, no clock-tree cell, clock net or flip-flop changed) and so do its port registers (`vtx` 218.4 um from its north pin). The views of both revisions were built from R17 (`make views-base views-ports-base`, `make views-eco views-ports-eco`, each port within 1 ps of the project's constraints). The release run of the base on that build (`signoff run signoff/lobster_bin.toml --release -j 6`, 17:02 to 17:27) gave **SIGNOFF PASS lobster_bin: 30 passed** (not applicable: frozen, rebuilt, levels, faults; record 18 of 18 within 2% of `runs/signoff.csv`).
 
 Release 1.0 against R14 (a release 1.1 candidate whose sign-off failed) and R17 (release 1.1's base, SIGNOFF PASS, above). The own figures come from `scripts/clock_report.tcl` with the final SPEF, `scripts/cell_kinds.tcl` and `scripts/clock_nets.tcl` on each final database, and the rest from the base sign-off (`runs/r14_release_1_1.rst` with `runs/r14_signoff_excerpt.txt`; `runs/r17_release_1_1.rst` with `runs/r17_signoff_excerpt.txt` and the run's `report.json`). R16's figures, within a few cells and picoseconds of R17's, are in `runs/r16_release_1_1.rst`.
 
@@ -31,7 +31,7 @@ Release 1.0 against R14 (a release 1.1 candidate whose sign-off failed) and R17 
 | Power, typical, workload | 140.4 mW, clock 76.8 mW (55%) | 99.2 mW, clock group 36.0 mW (36.3%) | 99.19 mW, clock group 35.96 mW (36.3%) |
 | Static IR drop | 0.552% `VDD`, 0.408% `VSS` | 0.363% `VDD`, 0.348% `VSS` | 0.268% `VDD`, 0.271% `VSS` |
 | Wire length | 8.31 m | 8.21 m, of which clock nets 635,764 um | 8.31 m, of which clock nets 635,660 um |
-| Sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL lobster_bin (26 passed; slack, electrical, sdc failed) | SIGNOFF PASS lobster_bin (29 passed); SIGNOFF PASS lobster_bin_eco (31 passed, release run) |
+| Sign-off | SIGNOFF PASS, both revisions | SIGNOFF FAIL lobster_bin (26 passed; slack, electrical, sdc failed) | SIGNOFF PASS lobster_bin (29 passed; 30 in its release run); SIGNOFF PASS lobster_bin_eco (30 passed; 31 in its release run) |
 
 The targets below carry release 1.0's figures (R9 to R11), and R14's where the row says so.
 
