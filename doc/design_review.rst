@@ -119,9 +119,7 @@ Findings
      - minor
      - The figure holds from the sixth triangle of a strip to its last, in
        strips of at least 64 vertices whose tiles no earlier strip of the list
-       has written; strip starts and ends of list are reported apart. A strip
-       over part of an earlier strip's tiles took up to 3.098 cycles per
-       triangle in a simulation outside the testbench (listed in the README).
+       has written; strip starts and ends of list are reported apart.
      - ``test=workload``
    * - 12
      - The die was not 1.6:1, because the ratio was applied to the core.

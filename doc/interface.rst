@@ -213,7 +213,8 @@ cycles per triangle from the sixth triangle   at most 3.0
 of a strip to its last, in strips of at
 least 64 vertices whose tiles no earlier
 strip of the list has written, triangles of
-up to four tiles, memory port always ready
+up to four tiles whose completing vertices
+lie on the screen, memory port always ready
 acceptance of a completing beat to the        at most 12 cycles
 block-buffer write of its first tile
 ============================================  ===============================

@@ -347,20 +347,29 @@ beyond its reservations. The ``vtx_ready`` flip-flop is computed one cycle
 ahead from these conditions, so that a beat that completes a vertex never
 waits in the skid buffer.
 
+With the memory port always ready, the hold costs a completing vertex off the
+screen five cycles when its clamped tile is covered, for every ``TILES`` from 2
+to 4. The first append request enters its lane in the cycle that ends at edge
+5, ``vtx_ready`` rises at edge 5, and the last beat is accepted at edge 6
+instead of edge 1. The triangle's completing beat is then accepted 8 cycles
+after the previous triangle's instead of 3, and a strip in which every other
+completing vertex lies off the screen takes 5.5 cycles per triangle. When the
+clamped tile is not covered, each walker cycle before the first covered tile
+adds one cycle more.
+
 In a strip whose tiles no earlier strip of the list has written, with the
-memory port always ready and triangles of up to four tiles, every condition
-holds at each launch from the sixth triangle to the last, and the binner takes
-one triangle every three cycles. Strip starts (two vertices that complete
-nothing) and ends of list cost extra cycles and are reported apart. Before the
-sixth triangle a launch can wait up to three cycles while a block of the
-previous strip holds an output-queue entry, because every append to a tile
-that has not yet filled in the strip counts as one that may fill. A strip that
-covers part of an earlier strip's tiles, in boxes that give a lane two appends,
-can lose single cycles anywhere in the strip. A lane's fill record counts the
-appends to the lane's other tile as its own, so the sixth append after a fill
-counts as one that may fill. In a simulation outside the testbench, four
-strips of 4x1-tile triangles, each two tiles right of the one before, took up
-to 3.098 cycles per triangle over a strip.
+memory port always ready and triangles of up to four tiles whose completing
+vertices lie on the screen, every condition holds at each launch from the
+sixth triangle to the last, and the binner takes one triangle every three
+cycles. Strip starts (two vertices that complete nothing) and ends of list
+cost extra cycles and are reported apart. Before the sixth triangle a launch
+can wait up to three cycles while a block of the previous strip holds an
+output-queue entry, because every append to a tile that has not yet filled in
+the strip counts as one that may fill. A strip that covers part of an earlier
+strip's tiles, in boxes that give a lane two appends, can lose single cycles
+anywhere in the strip. A lane's fill record counts the appends to the lane's
+other tile as its own, so the sixth append after a fill counts as one that may
+fill.
 
 The parameter writer's two-beat buffer holds out against the blocks of four
 lanes that fill together only because the memory port serves the parameter

@@ -47,7 +47,7 @@ The targets below carry release 1.0's figures (R9 to R11), and R14's where the r
 | Capacitance | each pin's Liberty limit (300 fF for the 1x cells) | met, worst 288.7 fF; R14 one pin at 300.8 fF; R16 and R17 met (electrical 19 of 19) | R9 to R11 sign-off; R14, R16, R17 sign-off |
 | Antenna | kit rules | 0 nets | R9 to R11 sign-off |
 | Recovery and removal of the resets | slack >= 0 | recovery +2.392 ns slow; removal +0.636 ns slow, +0.191 ns fast | R9 to R11 sign-off |
-| Throughput within strips | at most 3.0 cycles per triangle | 3.000 (from the sixth triangle, in strips on tiles that no earlier strip of the list has written; up to 3.098 over partly overlapping strips, below) | bench `test=workload`, R14's sign-off |
+| Throughput within strips | at most 3.0 cycles per triangle | 3.000 (from the sixth triangle, in strips on tiles that no earlier strip of the list has written, with completing vertices on the screen; 5.5 with every other completing vertex off the screen and up to 3.098 over partly overlapping strips, below) | bench `test=workload`, R14's sign-off |
 | Completing vertex to block buffer | at most 12 cycles | 6 (off-screen vertex 1; behind a full lane 0 output queue 6; screen-covering triangles with `TILES` of 2 and `mem_ready` at 70%, 1) | bench, all runs, R14's sign-off; `make bench-tiles2` at fb0c0a9 |
 | Cells | about 32,000 | 133,589 cells in sign-off's count of the synthesized netlist; 89,753 routed cells without fillers (40,800 logic, 6,040 inverters, 15,957 flip-flops, 3,457 ties, 12,366 repair and 3,172 hold buffers, 6,570 clock-tree cells, 959 antenna diodes) | R9 sign-off, `scripts/cell_kinds.tcl` on R9 |
 | SRAM macros | 16 | 16 | R9 |
@@ -184,6 +184,14 @@ Earlier ECO runs: on R7's base (sign-off stopped by the out-of-memory killer, no
   outside the testbench (a copy of the bench with a strip generator of its own, not committed); boxes
   of up to 2x2 tiles and strips on fresh tiles ran at 3.000. The interface states the figure for strips
   whose tiles no earlier strip of the list has written; the RTL was not changed for it.
+- Throughput with completing vertices off the screen: the last beat of such a vertex is held until
+  the append of its first covered tile is in its lane, which keeps the 12-cycle bound and costs five
+  cycles when the clamped tile is covered. A strip of 80 vertices whose x alternate between tiles -2
+  and 1 of one tile row (every other completing vertex left of the screen), and the same strip across
+  the top edge, took 5.500 cycles per triangle from the sixth triangle, accepted 8 and 3 cycles apart,
+  with `TILES` of 2, 3 and 4, and a largest latency of 6; a strip on the screen with the same boxes
+  took 3.000 (a harness of its own around the RTL of commit e2ea1ea in Icarus, run on 26 December; it is not committed, so this figure does not rebuild from the repository). The interface states the
+  throughput figure for completing vertices on the screen.
 - The lock's `cells` value misstates the specification (above).
 - The ECO database's port-register check passed for the first time on R14's ECO (`vtx` 218.4 um from
   its pin on the north edge; R9's ECO 310.8 um against 300 um), by hand and in the record's own
