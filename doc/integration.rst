@@ -220,9 +220,10 @@ the block use Metal1 to Metal5, and TopMetal1 carries supply only.
 Static IR drop must stay within 3% of the supply on each rail, counted from the
 chip's supply to every cell. The drop of this level is measured by the block's
 sign-off with each net fed at its TopMetal1 pins, and is given in the record of
-that run (R9, which signs off: 0.552% on ``VDD`` and 0.408% on ``VSS``, at 140.4 mW
-in the workload at the typical corner; R7 0.550% and 0.408%). The chip's grid from its pads to those pins
-takes the rest of the 3%, about 2.4%, since the two drops add.
+that run. Release 1.1 reads 0.268% on ``VDD`` and 0.271% on ``VSS`` at 99.19 mW
+in the workload at the typical corner (R17, which R18 repeats), and release 1.0
+read 0.552% and 0.408% at 140.4 mW (R9). The chip's grid from its pads to those
+pins takes the rest of the 3%, about 2.7%, since the two drops add.
 
 Test
 ----
@@ -349,10 +350,10 @@ State of the views
 ------------------
 
 The views of release 1.0 (R9's databases, rebuilt in R11) describe a design
-signed off by both revisions' sign-off. The views of release 1.1 are R17's,
+signed off by both revisions' sign-off. The views of release 1.1 are R18's,
 built by ``make views-base views-ports-base`` and ``make views-eco
-views-ports-eco`` from R17's two final databases (``runs/r17_release_1_1.rst``);
-each port's setup and hold slack under each view's ``func`` SDC lies within
-1 ps of the project's constraints at slow and fast. R17's base revision is
-and its ECO revision are signed off (SIGNOFF PASS of each in a ``--record``
-and a ``--release`` run on R17's build).
+views-ports-eco`` from R18's two final databases (``runs/r18_make_record.rst``),
+and equal R17's. Each port's setup and hold slack under each view's ``func``
+SDC lies within 1 ps of the project's constraints at slow and fast. Both
+revisions are signed off on R18's build (SIGNOFF PASS of each in ``make
+record`` and in a ``--release`` run).

@@ -561,3 +561,17 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 85,554 routed without fillers
      - 48.8% (own floorplan check)
      - R17: release 1.1 candidate, routed repair choosing the reference pins on each extraction
+   * - R18
+     - b6e9c5a
+     - clean checkout of e2ea1ea: ``make record FLOW_THREADS=14 THREADS=8``, nothing run by hand;
+       SIGNOFF PASS lobster_bin (29 passed) and lobster_bin_eco (30 passed), both also in their
+       release runs; exit 2 on the own floorplan check's utilization alone; release 1.1
+     - -0.757 at detailed placement, +0.056 extracted after the routed repair, +0.0559 at sign-off
+       (slow)
+     - -1.77 at detailed placement
+     - +0.029 extracted after the routed repair, +0.0287 at sign-off (fast)
+     - 0
+     - 0 after detailed routing and each antenna round; sign-off DRC clean
+     - 85,554 routed without fillers (R17's netlist)
+     - 48.8% (own floorplan check)
+     - R18: release 1.1 from one make record
