@@ -3,7 +3,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/lobster_bin.toml
 THREADS ?= 8
 
-.PHONY: all ci bench bench-tiles2 function early model signoff record clean xcheck increment-check mutant-proofs mutant-proofs-bad
+.PHONY: all ci bench bench-tiles2 bench-faults function early model signoff record clean xcheck increment-check mutant-proofs mutant-proofs-bad
 all: ci
 
 include flow/flow.mk
@@ -22,6 +22,11 @@ function:
 # the screen-covering run with TILES of 2, which the sign-off bench cannot build
 bench-tiles2:
 	tclsh scripts/two_tile_bench.tcl
+
+# faults from tests/cases/ put into a copy of the RTL, each seen to fail the bench run that holds its test
+bench-faults:
+	tclsh scripts/fault_bench.tcl -sed tests/cases/lb_list_ctrl_finish_bad.sed -file rtl/lb_list_ctrl.v \
+	    -run +test=protocol -expect "held last record: irq high"
 
 # constraints and taps on the placed database
 early: flow-ci
@@ -64,7 +69,7 @@ $(MUTANTS:%=mutant-proof-%-bad): mutant-proof-%-bad:
 	! $(MUTANT_PROOF) -l build/mutants/$*_bad.log -- $* tests/cases/mutant_$*_bad.tcl > build/mutants/$*_bad.txt 2>&1
 	grep "^FAIL mutant $*: .* unproven" build/mutants/$*_bad.txt
 
-ci: function bench-tiles2 xcheck increment-check port-compare-check early eco-lock mutant-proofs mutant-proofs-bad
+ci: function bench-tiles2 bench-faults xcheck increment-check port-compare-check early eco-lock mutant-proofs mutant-proofs-bad
 
 # own checks of the final database: floorplan and scan targets, port registers, clock tree,
 # scan flush through every chain and the four-state reset check; each runs and prints its verdict

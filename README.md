@@ -75,13 +75,13 @@ The locked `cells` value is 64,000, twice the specification's 32,000, and the si
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file, top `lobster_bin` |
-| `tb/` | self-checking testbench (twelve runs in the sign-off bench, and the two-tile run of `scripts/two_tile_bench.tcl`), and the setup probe and reasoning of the mutant proofs |
+| `tb/` | self-checking testbench (twelve runs in the sign-off bench, the two-tile run of `scripts/two_tile_bench.tcl`, and `test=protocol` on a copy of the RTL with a fault in `scripts/fault_bench.tcl`), and the setup probe and reasoning of the mutant proofs |
 | `model/` | Python reference model, Murphi models of the list protocol and the lane pipeline |
 | `tests/cases/` | generated vertex streams with the model's expected lists, and their generator; bad inputs for the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes, and the ECO revision's SDC |
 | `flow/` | ORFS configuration and hooks: floorplan, power grid, scan, clock tree, routed repair, hand-off views |
 | `eco/` | the ECO revision's script and its make rules |
-| `scripts/` | own checks: floorplan targets, scan flush, four-state reset, clock report, cell counts and repair causes, clock-net lengths, ECO changes, channel count, port-slack comparison of the views, mutant proofs, layout picture |
+| `scripts/` | own checks: the bench builds outside the sign-off (two-tile run, fault bench), floorplan targets, scan flush, four-state reset, clock report, cell counts and repair causes, clock-net lengths, ECO changes, channel count, port-slack comparison of the views, mutant proofs, layout picture |
 | `signoff/` | sign-off configurations of both revisions, locked limits, `signoff/pending` |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | runs table and run records |
@@ -92,13 +92,14 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 ## Use
 
-The test command, run by CI, is `make -j 3 ci`: the lock, design, bench, coverage and mutant checks of `signoff`, the bench's screen-covering run with `TILES` of 2 (`make bench-tiles2`), the four-state reset check, the equivalence proof of the lookahead increment (`scripts/increment_check.sh`, also run on a copy made bad by `tests/cases/lb_increment_bad.sed`, where it must fail), the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, the port-slack comparison on its short test lists (`make port-compare-check`, which must fail on the bad list), the lock check of the ECO revision's configuration, and the equivalence proof of the surviving mutant (`make mutant-proofs`, also run on a bad mutation from `tests/cases/`, where it must fail).
+The test command, run by CI, is `make -j 3 ci`: the lock, design, bench, coverage and mutant checks of `signoff`, the bench's screen-covering run with `TILES` of 2 (`make bench-tiles2`), the bench's `test=protocol` on a copy of the RTL given a fault by `tests/cases/lb_list_ctrl_finish_bad.sed` (the list controller ending the handoff in a cycle in which the `rnd_last` record is not taken), where it must fail with irq high while that record is held (`make bench-faults`), the four-state reset check, the equivalence proof of the lookahead increment (`scripts/increment_check.sh`, also run on a copy made bad by `tests/cases/lb_increment_bad.sed`, where it must fail), the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, the port-slack comparison on its short test lists (`make port-compare-check`, which must fail on the bad list), the lock check of the ECO revision's configuration, and the equivalence proof of the surviving mutant (`make mutant-proofs`, also run on a bad mutation from `tests/cases/`, where it must fail).
 
 | Command | Does |
 |---|---|
 | `make ci` | the CI checks above |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make bench-tiles2` | the testbench's `test=screen_cover` with `TILES` of 2, which the sign-off bench cannot build, for seeds 1 to 3 (`scripts/two_tile_bench.tcl`, about 80 s) |
+| `make bench-faults` | the fault bench (`scripts/fault_bench.tcl`): each fault of `tests/cases/` named in the Makefile put into a copy of the RTL, the bench built on it and the run that holds its test seen to fail with its message; fails if the fault changes nothing, the run passes or fails otherwise (about 40 s) |
 | `make increment-check` | the equivalence proof of `rtl/lb_increment.v` against + 1, and its failure on the bad copy |
 | `make mutant-proofs` | the proof that mutant 94 is equivalent to the design (`scripts/mutant_proofs.tcl`; with its bad case 26 s with `-j2` at b6e9c5a) |
 | `make mutant-proofs-bad` | the same proof on the bad mutation in `tests/cases/`, which must leave points unproven |
