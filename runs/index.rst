@@ -575,3 +575,18 @@ the record says otherwise. Utilization counts cells and macros over the core.
      - 85,554 routed without fillers (R17's netlist)
      - 48.8% (own floorplan check)
      - R18: release 1.1 from one make record
+   * - R19
+     - b6e9c5a
+     - clean checkout of 0649f47 (the bench's held last record and the fault bench; no input of the
+       flow changed): ``make signoff FLOW_THREADS=14 THREADS=8``, nothing run by hand; SIGNOFF PASS
+       lobster_bin (30 passed) and lobster_bin_eco (31 passed), gate-level runs of the new bench on
+       both netlists among them; exit 2 on the own floorplan check's utilization alone
+     - +0.0559 at sign-off (slow), as R18
+     - as R18
+     - +0.0287 at sign-off (fast), as R18
+     - 0
+     - sign-off DRC clean
+     - 85,554 routed without fillers (as R18)
+     - 48.8% (own floorplan check)
+     - R19: sign-off with the bench of 0649f47; ``runs/r19_signoff_excerpt.txt``,
+       ``runs/r19_eco_signoff_excerpt.txt``

@@ -8,7 +8,7 @@ Release 1.0's routed design is `doc/images/routed_r9.png`. The congestion maps a
 
 ## Status
 
-**Release 1.1 is commit e2ea1ea, built by run R18.** `make record FLOW_THREADS=14 THREADS=8` from a clean checkout of e2ea1ea with an empty build folder (`runs/r18_make_record.rst`) rebuilt both revisions to GDS and gave **SIGNOFF PASS lobster_bin: 29 passed** and **SIGNOFF PASS lobster_bin_eco: 30 passed**. Every own check passed except the floorplan check's utilization (48.8% against 50 to 56%, below), so `make record` exited with an error. The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R18's final netlist, DEF and timing models equal R17's byte for byte (`runs/r17_release_1_1.rst`), so the figures below measured on R17 are R18's. The documents after e2ea1ea change no input of the build.
+**Release 1.1 is commit e2ea1ea, built by run R18.** `make record FLOW_THREADS=14 THREADS=8` from a clean checkout of e2ea1ea with an empty build folder (`runs/r18_make_record.rst`) rebuilt both revisions to GDS and gave **SIGNOFF PASS lobster_bin: 29 passed** and **SIGNOFF PASS lobster_bin_eco: 30 passed**. Every own check passed except the floorplan check's utilization (48.8% against 50 to 56%, below), so `make record` exited with an error. The release runs on that build gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** (`--release`). R18's final netlist, DEF and timing models equal R17's byte for byte (`runs/r17_release_1_1.rst`), so the figures below measured on R17 are R18's. The documents after e2ea1ea change no input of the flow. Commit 0649f47 adds a bench test (`test=protocol` holds the `rnd_last` record for 60 cycles and fails if `irq` rises before it is taken) and the fault bench (`make bench-faults`); run R19, `make signoff FLOW_THREADS=14 THREADS=8` from a clean checkout of 0649f47 with an empty build folder, nothing run by hand, gave **SIGNOFF PASS lobster_bin: 30 passed** and **SIGNOFF PASS lobster_bin_eco: 31 passed** with that bench, gate-level runs on both netlists included, and sign-off excerpts equal to R18's apart from the run's name (`runs/r19_signoff_excerpt.txt`, `runs/r19_eco_signoff_excerpt.txt`); its own checks gave R18's results, utilization failing alone. R19 was neither a record nor a release run.
 
 Release 1.1's RTL is frozen at commit b6e9c5a, which mends two bugs of 1.0's RTL: an off-screen completing vertex could wait far more than 12 cycles for its first append behind a full output queue (the parser now waits for an output-queue entry to spare in every lane), and after `hresetn` alone a core reset applied the registers written since instead of the defaults. Its constraints time `scan_en` in the `shift` mode with the 16 ns test budget against both clocks, which are taken as one 40 ns shift clock in that mode, and `hresetn` with the AHB-Lite budget of 7.6 ns. Its clock tree is designed from the floorplan (`flow/clock_tree.tcl`, LOBSTER-BIN floorplan, Clock tree): the levels above 273 taps are placed and sized by the project's own Tcl on Metal4 and Metal5, the tree builder builds only the leaf clusters, every clock net over a fanout of 8 is split by place, and the taps are balanced by delay buffers. `scan_en` gets a tree of its own grouped by place (`flow/scan_enable_tree.tcl`).
 
@@ -99,7 +99,7 @@ The test command, run by CI, is `make -j 3 ci`: the lock, design, bench, coverag
 | `make ci` | the CI checks above |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make bench-tiles2` | the testbench's `test=screen_cover` with `TILES` of 2, which the sign-off bench cannot build, for seeds 1 to 3 (`scripts/two_tile_bench.tcl`, about 80 s) |
-| `make bench-faults` | the fault bench (`scripts/fault_bench.tcl`): each fault of `tests/cases/` named in the Makefile put into a copy of the RTL, the bench built on it and the run that holds its test seen to fail with its message; fails if the fault changes nothing, the run passes or fails otherwise (about 40 s) |
+| `make bench-faults` | the fault bench (`scripts/fault_bench.tcl`): each fault of `tests/cases/` named in the Makefile put into a copy of the RTL, the bench built on it and the run that holds its test seen to fail with its message; fails if the fault changes nothing, the run passes or fails otherwise (55 s at 0649f47, beside a flow run) |
 | `make increment-check` | the equivalence proof of `rtl/lb_increment.v` against + 1, and its failure on the bad copy |
 | `make mutant-proofs` | the proof that mutant 94 is equivalent to the design (`scripts/mutant_proofs.tcl`; with its bad case 26 s with `-j2` at b6e9c5a) |
 | `make mutant-proofs-bad` | the same proof on the bad mutation in `tests/cases/`, which must leave points unproven |
